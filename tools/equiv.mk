@@ -23,7 +23,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# Netlists without the level's scan outputs, and at the top without the tiles' scan pins
+# Netlists without the level's scan outputs
 equiv_netlist = $(EQUIV_DIR)/netlists/$(1).$(2).v
 define equiv_netlist_rule
 $(call equiv_netlist,$(1),$(2)): $(BUILD)/$(1)/$(2).odb scripts/write_netlist.tcl
@@ -78,9 +78,9 @@ equiv-tile: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(call equiv_n
 	$(call equiv_rtl_run,$(EQUIV_DIR)/oxb_tile,oxb_tile,$(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)),tools/equiv_tile.yaml,,0)
 	$(if $(filter-out $(EQUIV_BASE_oxb_tile),$(LAST_STAGE_oxb_tile)),$(call equiv_layout_run,$(EQUIV_DIR)/oxb_tile_layout,oxb_tile,$(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)),$(call equiv_netlist,oxb_tile,$(LAST_STAGE_oxb_tile)),tools/equiv_tile_layout.yaml,))
 
-# The tile is a black box at the top, compared at its pins. Its scan pins are left out on
-# both sides, because stitching feeds each core chain's head tile from top flops where the
-# RTL has a scan_in port.
+# The tile is a black box at the top, compared at its pins, its scan pins too: stitching puts
+# the top's own flops behind each core chain's last tile, so every tile input keeps its RTL
+# driver.
 equiv-top: $(call equiv_netlist,oxb_top,$(EQUIV_BASE_oxb_top)) $(call equiv_netlist,oxb_top,$(LAST_STAGE_oxb_top)) \
     $(BUILD)/oxb_top/synth.v tools/equiv_top.yaml tools/equiv_top_layout.yaml
 	$(call equiv_rtl_run,$(EQUIV_DIR)/oxb_top,oxb_top,$(call equiv_netlist,oxb_top,$(EQUIV_BASE_oxb_top)),tools/equiv_top.yaml,--blackbox oxb_tile,0)
