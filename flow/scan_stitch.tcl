@@ -131,8 +131,10 @@ if {$design eq "oxb_tile"} {
     }
 } else {
     # Top: the RTL threads core chain k through tile chains 6k to 6k+5 (tile chain q is chain
-    # q mod 4 of tile q/4). The top's own core flops are cut into eight runs by location, and
-    # run k goes in ahead of tile chain 6k.
+    # q mod 4 of tile q/4) and ties scan_out[k] to the last one's scan_out. The top's own core
+    # flops are cut into eight runs by location, and run k goes in behind tile chain 6k+5, ahead
+    # of the scan_out[k] port. Every tile scan_in pin thus keeps the driver that the RTL gives it,
+    # so the tiles' inputs compare with the RTL's pin for pin.
     set tile_lengths {}
     set file [open $::env(TILE_CHAINS)]
     foreach line [split [string trim [read $file]] "\n"] {
@@ -142,18 +144,25 @@ if {$design eq "oxb_tile"} {
 
     set index 0
     foreach chain [order_chains [scan_flops clk] $scan_chains] {
-        set link [expr {6 * $index}]
+        set link [expr {6 * $index + 5}]
         set tile [$block findInst u_tile_[expr {$link / 4}]]
-        set pin [$tile findITerm "scan_in\[[expr {$link % 4}]\]"]
-        set start [$pin getNet]
+        set pin [$tile findITerm "scan_out\[[expr {$link % 4}]\]"]
+        # The pin's net leads only to the scan_out[k] port, through the buffers that timing
+        # repair may have put there. The pin gets a net of its own, the run follows it, and a
+        # buffer behind the run drives the old net.
+        set tail [$pin getNet]
         $pin disconnect
-        $pin connect [thread_chain $start $chain]
+        set start [odb::dbNet_create $block scan_link_$index]
+        $pin connect $start
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_run_buffer_$index]
+        [$buffer findITerm A] connect [thread_chain $start $chain]
+        [$buffer findITerm Y] connect $tail
         set length [llength $chain]
-        for {set q $link} {$q < $link + 6} {incr q} {
+        for {set q [expr {$link - 5}]} {$q <= $link} {incr q} {
             incr length [lindex $tile_lengths [expr {$q % 4}]]
         }
         puts $report "$index $length"
-        puts "scan chain $index: [llength $chain] top flops and 6 tile chains, $length flops"
+        puts "scan chain $index: 6 tile chains and [llength $chain] top flops, $length flops"
         incr index
     }
 

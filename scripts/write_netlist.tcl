@@ -16,19 +16,12 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# Equivalence copy: without the level's scan outputs, and at the top without the hardened
-# blocks' scan pins. The stitched chains enter a block where the RTL has a scan_in port, so
-# these pins would never compare, and with scan_en at 0 no block reads them.
+# Equivalence copy: without the level's scan outputs, which the RTL ties low or wires through
+# the tiles, and which stitching rewires. The hardened blocks' scan pins stay: stitching leaves
+# every block input on the driver that the RTL gives it.
 if {[info exists ::env(SCAN_PORTS)] && $::env(SCAN_PORTS) eq "off"} {
     foreach bterm [$block getBTerms] {
         if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
-    }
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {[string match scan_in* $pin] || [string match scan_out* $pin]} { $iterm disconnect }
-        }
     }
 }
 
