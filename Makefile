@@ -8,6 +8,7 @@ include tools/tools.mk
 -include tb/route_proof.mk
 -include flow/backend.mk
 -include flow/oxb_top/backend.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/reset_check.mk
 -include tools/equiv.mk
@@ -28,10 +29,14 @@ TOP_RTL := $(call design_files,oxb_top)
 
 .PHONY: help
 help:
-	@echo "models:     model bench route-proof"
+	@echo "models:     model model-faults route-proof route-proof-broken"
+	@echo "benches:    bench bench-verilator bench-oc2 reset-check"
 	@echo "synthesis:  synth-tile synth-top synth-request-table"
-	@echo "layout:     place-tile place-top images"
-	@echo "checks:     early check-floorplan test (what CI runs) signoff"
+	@echo "layout:     place-tile place-top route-tile views-tile route-top clock-top images"
+	@echo "hand-off:   handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, in build/handoff)"
+	@echo "checks:     early check-floorplan checks equiv equiv-fault scan-sim scan-sim-fault"
+	@echo "            test (what CI runs)"
+	@echo "            signoff (both levels from scratch to GDS, hand-off views, the sign-off command, checks)"
 
 # Content stamps
 # A stamp holds the hashes of a step's committed inputs and settings, and is rewritten only when
@@ -156,7 +161,14 @@ test: signoff-bench-tile signoff-bench-top place-tile ci-route-tile place-top ci
 
 ci: test
 
-# Every level as far as the flow goes, then every check of the sign-off command
-signoff: route-tile place-top $(TILE_VIEWS)
-	$(SIGNOFF_RUN) signoff/oxb_tile.toml
-	$(SIGNOFF_RUN) signoff/oxb_top.toml
+# Every level rebuilt to GDS, the hand-off views, every check of the sign-off command at both
+# levels (SIGNOFF_FLAGS=--record records their figures), then the project's own checks. All
+# three run even when one fails, and the target fails if any did; SIGNOFF OPEN passes here, and
+# only SIGNOFF PASS is signed off.
+SIGNOFF_FLAGS ?=
+signoff: route-tile views-tile route-top handoff
+	@status=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_tile.toml || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_top.toml || status=1; \
+	$(MAKE) --no-print-directory checks THREADS=$(THREADS) || status=1; \
+	exit $$status

@@ -24,7 +24,10 @@ set_timing_derate -late 1.05
 
 # port environment
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The top's timing views are written without drivers (block_views set), which would otherwise count into every arc.
+if {![info exists ::block_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
