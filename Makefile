@@ -153,9 +153,9 @@ check-floorplan: $(TILE)/6_place.def $(TOP)/6_place.def
 
 # Both levels' benches pass, so their mutants run too.
 signoff-bench-tile:
-	$(SIGNOFF_RUN) signoff/oxb_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/oxb_tile.bench
+	$(SIGNOFF_RUN) signoff/oxb_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/oxb_tile.bench
 signoff-bench-top:
-	$(SIGNOFF_RUN) signoff/oxb_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/oxb_top.bench
+	$(SIGNOFF_RUN) signoff/oxb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/oxb_top.bench
 
 test: signoff-bench-tile signoff-bench-top place-tile ci-route-tile place-top ci-route-top early check-floorplan
 
