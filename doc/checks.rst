@@ -117,8 +117,9 @@ sites), six tiles north of the die's middle, all upright (``R0``), six south,
 all mirrored about the x axis (``MX``), each row on one bottom edge, the
 north and south tile of each column at the same x, and an open spine
 between the rows. The widths of the west column, the spine and the east
-column are printed next to the plan's estimates of 48, 40 and 16 um, with no
-limit, because they are estimates and not targets.
+column are printed next to the specification's sizes of 68, 60 and 36 um
+(widened from the first plan's 48, 40 and 16 um for routing), with no limit,
+because they are settings of the floorplan and not targets.
 
 Vt mix
 ------

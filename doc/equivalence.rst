@@ -36,12 +36,11 @@ have only supply pins (taps, fillers and decaps).
 clocks                   ``clk``                   ``clk``, ``ring_clk``
 outputs compared         128 (``drain_data``)      415 (every output but
                                                    ``scan_out``)
-tile pins compared       none                      6,276 (523 inputs of each of
+tile pins compared       none                      6,324 (527 inputs of each of
                                                    the 12 tiles)
 state elements (RTL)     1,519                     15,732
 held at a constant       ``scan_en`` = 0           ``scan_en`` = 0
-left out on both sides   ``scan_out``              ``scan_out``, the tiles'
-                                                   ``scan_in`` and ``scan_out``
+left out on both sides   ``scan_out``              ``scan_out``
 ======================== ========================= ==============================
 
 The claim is that every power-up state of the netlist behaves, from the first
@@ -70,13 +69,12 @@ flop taking its D input and every clock gate's test enable low. The scan
 outputs have no counterpart in the RTL (it ties them low or wires them through
 the tiles), so they are taken off both sides.
 
-At the top the tiles' scan pins are taken off both sides as well. Stitching
-puts a run of top flops ahead of each core chain's first tile, so that tile's
-``scan_in`` is driven by a top flop in the netlist and by a ``scan_in`` port in
-the RTL, and it would never compare. This loses nothing in capture mode,
-because the tile check proves that with ``scan_en`` at 0 the tile's outputs do
-not depend on its ``scan_in``. The same edit is made in the hint stages, or
-the checker reads none of them (see below).
+At the top the tiles' scan pins are compared like their other inputs.
+Stitching puts the top's own run of each core chain behind the chain's last
+tile, ahead of the ``scan_out`` port, so every tile ``scan_in`` pin keeps the
+driver that the RTL gives it. (An earlier stitching put the run ahead of the
+first tile, and those eight pins were taken off both sides;
+``tools/equiv_boxes.py --strip-scan`` keeps that option.)
 
 The chains themselves are covered by the scan shift simulation (see the scan
 section of the documentation).

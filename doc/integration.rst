@@ -3,16 +3,17 @@ Integration notes
 =================
 
 ``oxb_top`` is one convolution cluster's operand crossbar and MAC array, a
-hard macro of 312.768 x 156.330 um in ASAP7 with twelve copies of
+hard macro of 354.078 x 177.120 um (62,714.3 um²) in ASAP7 with twelve copies of
 ``oxb_tile`` inside. It runs on the core clock ``clk`` (741 ps) and on the
 ring clock ``ring_clk`` (5 ns), asynchronous to each other. Signals route on
 M1 to M7, and the power mesh takes M8 and M9, with the supply pins ``VDD``
 and ``VSS`` on M9. What the ports do, cycle by cycle, is in the interface
 specification. This note gives what chip integration needs on top of it.
 
-The figures below come from the top's placed layout and the routed tile.
-The top is not routed yet, so pin positions and clock arrivals will move
-when it is, and the measurement is to be repeated on the final layout.
+The figures below come from the routed top and the routed tile of commit
+``e5d0668`` (runs.csv row 33; pin stretches from ``scripts/pin_table.py`` on
+the top's ``final.def``, clock arrivals from ``make checks`` on the same
+build).
 
 Ports
 =====
@@ -24,22 +25,22 @@ south-west corner.
 ============== ============================================= ====== ========= ===================
 Interface      Ports                                         Edge   Layers    Stretch (um)
 ============== ============================================= ====== ========= ===================
-bank           ``bank_rdata[1023:0]``                        west   M4, M6    y 17.4 to 134.7
-               ``bank_req_valid[15:0]``,                     west   M4, M6    y 45.3 to 110.2
+bank           ``bank_rdata[1023:0]``                        west   M4, M6    y 19.6 to 146.3
+               ``bank_req_valid[15:0]``,                     west   M4, M6    y 71.2 to 123.5
                ``bank_req_addr[127:0]``
-weights        ``wgt_valid``, ``wgt_ready``,                 north  M5, M7    x 18.9 to 47.6
+weights        ``wgt_valid``, ``wgt_ready``,                 north  M5, M7    x 34.2 to 67.7
                ``wgt_data[255:0]``
-descriptors    ``desc_valid``, ``desc_ready``,               north  M5, M7    x 1.0 to 127.9
+descriptors    ``desc_valid``, ``desc_ready``,               north  M5, M7    x 1.0 to 148.4
                ``desc_data[63:0]``
-partial sums   ``psum_valid``, ``psum_ready``,               east   M4, M6    y 48.4 to 107.7
+partial sums   ``psum_valid``, ``psum_ready``,               east   M4, M6    y 48.7 to 128.2
                ``psum_first``, ``psum_last``,
                ``psum_data[255:0]``
-ring           ``ring_in_valid``, ``ring_in_ready``,         south  M5, M7    x 23.1 to 27.4
+ring           ``ring_in_valid``, ``ring_in_ready``,         south  M5, M7    x 23.1 to 27.3
                ``ring_in_data[7:0]``, ``ring_out_valid``,
                ``ring_out_ready``, ``ring_out_data[7:0]``
-clocks         ``clk``, ``ring_clk``                         south  M5, M7    x 48.2, x 22.0
-resets         ``rst_n``, ``ring_rst_n``                     south  M7, M5    x 20.0, x 19.3
-scan           ``scan_en``, ``scan_in[8:0]``,                south  M5, M7    x 1.0 to 49.1
+clocks         ``clk``, ``ring_clk``                         south  M5        x 68.2, x 21.7
+resets         ``rst_n``, ``ring_rst_n``                     south  M7        x 20.4, x 19.0
+scan           ``scan_en``, ``scan_in[8:0]``,                south  M5, M7    x 1.0 to 69.0
                ``scan_out[8:0]``
 ============== ============================================= ====== ========= ===================
 
@@ -84,27 +85,26 @@ interface's registers are those that its input ports reach and those that
 drive its output ports. Each register's arrival is taken midway between its
 early and late arrival, and the mean is over the interface's registers.
 
-The final figures are not measured yet, because the top is not routed. The
-newest database with a clock tree is the top's ``7_cts.odb``, before timing
-repair, with wires estimated from its placement, together with the routed
-tile. On it the tree misses the skew limit (234 ps at the slow corner), so
-these figures show the method and the order of size, and must not be used
-for the cluster's tree.
+Measured on the routed top (``make checks``, row 33):
 
 ================ ======== =========== =========== ========================
 Interface        Clock    Registers   Slow (ps)   Fast (ps)
 ================ ======== =========== =========== ========================
-``bank_rdata``   clk      1,024       369.6       222.5
-``bank_req_*``   clk      144         275.4       168.4
-``wgt_*``,       clk      1,123       387.4       230.0
+``bank_rdata``   clk      1,024       375.2       239.2
+``bank_req_*``   clk      144         373.0       235.9
+``wgt_*``,       clk      1,123       372.2       236.8
 ``desc_*`` in
-``wgt_ready``,   clk      2           276.0       170.2
+``wgt_ready``,   clk      2           370.6       235.1
 ``desc_ready``
-``psum_ready``   clk      23          258.4       159.1
-``psum_*`` out   clk      259         420.8       255.3
-ring in          ring_clk 24          84.0        48.7
-ring out         ring_clk 10          90.3        52.2
+``psum_ready``   clk      23          364.9       229.9
+``psum_*`` out   clk      259         368.8       234.2
+ring in          ring_clk 24          89.1        51.7
+ring out         ring_clk 10          96.0        55.6
 ================ ======== =========== =========== ========================
+
+Over all 33,352 ``clk`` registers of the top and the twelve tiles the
+arrival runs from 348.5 to 386.9 ps at the slow corner (skew 38.4 ps) and
+from 219.0 to 242.0 ps at the fast one (23.0 ps).
 
 Note that the input registers of the weights and descriptors include the
 weight FIFO's four entries, which the ports write directly.
@@ -140,26 +140,25 @@ specification lists each port's behaviour under each reset.
 Hand-off views
 ==============
 
-Every view is built from a clean checkout by ``make``, under
-``build/LEVEL/``. Nothing built is committed.
+Every view is built from a clean checkout by ``make handoff`` (part of
+``make signoff``), and gathered in ``build/handoff/oxb_tile`` and
+``build/handoff/oxb_top`` with a ``MANIFEST`` of hashes and the commit.
+Nothing built is committed.
 
-============ ======================================= ==================================== ==============
-View         File                                    Made by                              State
-============ ======================================= ==================================== ==============
-tile GDS     ``build/oxb_tile/final.gds``            ``make route-tile``                  built
-tile LEF     ``build/oxb_tile/oxb_tile.lef``         ``make views-tile``                  built
-tile Liberty ``build/oxb_tile/oxb_tile_{slow,        ``make views-tile``                  built
-             typical,fast}.lib``
-tile netlist ``build/oxb_tile/final.v``              ``make route-tile``                  built
-tile SPEF    ``build/oxb_tile/8_route.spef``, or     routing and ECO stages               built
-             ``9_eco.spef`` after an ECO
-top GDS,     ``build/oxb_top/final.*``               the top's back end                   not built yet
-netlist
-top LEF,     none                                                                         no target yet
-Liberty
-SDC          ``constraints/oxb_top.func.sdc``,       committed                            in use
-             ``constraints/oxb_top.shift.sdc``
-============ ======================================= ==================================== ==============
+=============== ================================================ ===========================
+View            File in ``build/handoff/LEVEL/``                 Made from
+=============== ================================================ ===========================
+GDS             ``LEVEL.gds``                                    the final stage (with the
+                                                                 tiles' GDS at the top)
+LEF             ``LEVEL.lef``                                    abstract of the routed level
+Liberty         ``LEVEL_{slow,typical,fast}.lib``                one corner a session, SDC
+                                                                 without port drivers
+netlist         ``LEVEL.v``                                      the final stage
+SPEF            ``LEVEL_{slow,typical,fast}.spef``               extraction of the routed
+                                                                 level
+SDC             ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``          committed constraints
+pin order       ``pin_order.txt`` (tile only)                    committed
+=============== ================================================ ===========================
 
 The SDC files source sign-off's helper for the mean clock arrival, so a
 consumer outside this project needs that file or must replace each

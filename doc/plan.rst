@@ -289,22 +289,29 @@ the egress buses east.
 ============= ========================== ==========================================
 Region        Size                       Contents
 ============= ========================== ==========================================
-west column   48 um wide, full height    read-data and request registers on the
+west column   68 um wide, full height    read-data and request registers on the
                                          west edge, ingress switches by quad,
                                          request table at mid-height, address
                                          generators, descriptor queue and weight
                                          staging in the north-west, ring, resets
                                          and clock entry in the south-west
-spine         40 um tall, west column to middle switches at the west end, egress
+spine         60 um tall, west column to middle switches at the west end, egress
               east column                buses and group repeaters, weight
                                          pipeline
 tile rows     two rows of six tiles      groups are 2 x 2 blocks of tiles, group 0
                                          the two western tile columns, group 2 the
                                          two eastern ones
-east column   16 um wide                 collector and ``psum_*`` registers
+east column   36 um wide                 collector and ``psum_*`` registers
 ============= ========================== ==========================================
 
-Channels between tiles are plain and 10 um wide. South-row tiles are
+The first plan gave the west column 48 um, the spine 40 um and the east
+column 16 um. Global routing of that outline overflowed up to 2.8 times at
+the spine's east end, and the regions were widened to the sizes above (the
+layout flow document, section *Top routing*, has the runs). The outline
+check prints the built widths: west column 69.12 um, spine 59.67 um and east
+column 37.10 um on the routed top, whose die is 354.08 x 177.12 um.
+
+Channels between tiles are plain and about 2 um wide. South-row tiles are
 mirrored about the x axis, so every tile's pins lie on its spine-facing
 edge. Tiles route on M1 to M5 with their supply pins on M5. The top routes
 signals on M1 to M7, over the tiles on M6 and M7, and carries its power mesh
@@ -398,13 +405,16 @@ came out far below it, at 7,832 cells and 1,178 um² of cells for the tile
 (``OC`` = 4 is the largest size allowed, so the estimate cannot be reached by
 the sizing parameter). The layout flow sizes the tile's core from the
 synthesized area so that the final cells fill 68% of it. That gives a tile
-of 39.42 x 57.24 um.
+of 39.42 x 57.24 um at synthesis; the routed tile measures 39.636 x 57.510 um
+(2,279.5 um², 68.09% utilization).
 
-The die's width is the west column (48 um), six tiles, five channels and the
-east column (16 um). Its height is two tiles and the spine (40 um), with a
-1.08 um margin at each edge. A 2:1 die then measures 312.77 x 156.33 um, and
-the channels between tile columns are what is left, about 2.1 um. The layout
-flow document gives the arithmetic.
+The die's width is the west column, six tiles, five channels and the east
+column. Its height is two tiles and the spine, with a 1.08 um margin at each
+edge. With the first plan's regions (48, 40 and 16 um) a 2:1 die measured
+312.77 x 156.33 um. With the regions widened for routing (68, 60 and 36 um)
+and the routed tile, it measures 354.08 x 177.12 um (62,715 um², aspect
+1.9991), and the channels between tile columns are what is left, 1.98 to
+2.12 um. The layout flow document gives the arithmetic.
 
 The tile's spine-facing edge carries 659 pins (256 egress, 256 weight, 128
 drain, scan, clock, reset and controls). On its 39.42 um they alternate
@@ -423,7 +433,9 @@ switches, group repeaters and part of the weight pipeline, about 3,000
 flops) fill little more than 10% of its area. The busiest cut, just east of
 the middle switches, carries the three egress buses, the weights and the
 step controls, about 1,070 signals. Over 40 um, M2, M4 and M6 give about
-2,570 horizontal tracks, so the cut uses about 42% of them. The drain bus
+2,570 horizontal tracks, so the cut would use about 42% of them; with the
+repeaters' and switches' own pins and the weight fan-out this was not enough,
+and the spine was widened to 60 um (see the floorplan above). The drain bus
 (128 bits from each tile, up to 1,280 bits near the east end) would not fit
 as well, which is why it runs on M6 over the tile rows.
 

@@ -31,3 +31,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 30,oxb_top,sign-off on the first routed top,-191.7 (scan_in),,+6.6 (fast),0.096,0,0 router; 136 M6.W.2 and 22 V7.M7.EN.1,10712,,2.4,42324e8 + work,runs/top_signoff.rst
 31,oxb_top,detailed route (grid 10.8 um; M8 0.576 um; port buffers kept),+28.1,0.0,+9.6 (fast),0.096,0,0,10723.2,65917,2.5,42324e8 + work,runs/top_route.rst
 32,oxb_top,sign-off on the routed top (recorded),+36.2,0.0,+9.1 (fast),0.096,0,0,10597 (no taps),65905,2.5,42324e8 + work,runs/top_signoff.rst
+33,oxb_top,detailed route (top runs behind the tiles in each core chain),+25.3,0.0,+7.7 (fast),0.096,0,0,10621 (no taps),66239,2.5,e5d0668,runs/top_route.rst
+34,oxb_tile,sign-off from a clean checkout (make signoff; recorded),+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,e5d0668,runs/tile_signoff.rst
+35,oxb_top,sign-off from a clean checkout (make signoff; recorded),+30.7,0.0,+6.9 (fast),0.096,0,0,10621 (no taps),66239,2.5,e5d0668,runs/top_signoff.rst

@@ -61,3 +61,11 @@ Notes that the run printed and that matter for the tile:
   of ``acc_valid_q``), within the bar.
 
 Nothing of the tile stays on the pending list.
+
+Clean-checkout run (row 34)
+---------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of commit
+``e5d0668`` rebuilt the tile and ran the whole command: SIGNOFF PASS, 26
+passed, with the same figures as above (setup +32.2 ps SS, hold +9.4 ps FF,
+utilization 68.09%, drop 0.24%, die 39.636 x 57.510 um, 2,279.5 um2).

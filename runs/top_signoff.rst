@@ -107,3 +107,36 @@ corner, with a latest arrival of 391 ps, and each interface's registers lie
 within 14 ps of their own mean.
 
 Not run: the deck on the other 518 windows of the die.
+
+Fourth run: clean checkout, ``make signoff`` (rows 33 and 35)
+-------------------------------------------------------------
+
+Scan stitching now puts the top's own run of chain ``k`` behind tile chain
+``6k+5``, ahead of the ``scan_out[k]`` port, so every tile ``scan_in`` pin
+keeps the driver that the RTL gives it. A first
+``signoff run signoff/oxb_top.toml --only equiv,rtl`` on the rebuilt top
+passed both checks, and the two pending rows were removed.
+
+Then ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a fresh clone of
+commit ``e5d0668`` with an empty build folder: both levels synthesized,
+placed, routed to GDS, their hand-off views written, the whole sign-off
+command run at both levels and the own checks run, in 35 minutes 14 seconds
+of wall time. Excerpt of the top's run::
+
+   PASS  equiv        6 of 6 items passed, 143 s
+   PASS  rtl          7 of 7 items passed, 428 s
+   PASS  slack        36 of 36 items passed, 271 s
+   PASS  ir           2 of 2 items passed, 787 s
+   PASS  drc          3 of 3 items passed, 1248 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS oxb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures (``runs/signoff.csv``): setup +30.7 ps (func, SS), hold +6.9 ps
+(FF, both modes), shift setup +597.5 ps, static drop 1.47% (10.3 mV), clock
+latency 375.8 ps and skew 51.1 ps at the top's own registers, 0 router and
+deck violations beyond the stock rules, 66,239 placed cells, die
+354.078 x 177.120 um (62,714.3 um2). rtl notes that 6 of its 53,407 compare
+points (address generators' ``current_row_base_q`` bits) rest on random runs
+of 20,000 cycles rather than a proof; the check passes with that note. The
+deck ran on the windows it chooses at this die size, as in the runs above.

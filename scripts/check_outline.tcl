@@ -50,12 +50,12 @@ if {[llength $north] && [llength $south]} {
     set spine [um [expr {min([lindex $north 0 1], [lindex $north end 1]) - max([lindex $south 0 3], [lindex $south end 3])}]]
     item spine_open [expr {$spine > 0}] [format "%.3f um" $spine] "above 0"
 
-    # Region sizes are the plan's estimates, not limits, so they are only reported.
+    # Region sizes are floorplan settings, not limits, so they are only reported.
     set west [um [expr {min([lindex $north 0 0], [lindex $south 0 0]) - [$die xMin]}]]
     set east [um [expr {[$die xMax] - max([lindex $north end 2], [lindex $south end 2])}]]
-    note west_column [format "%.3f um" $west] "plan 48 um"
-    note spine [format "%.3f um" $spine] "plan 40 um"
-    note east_column [format "%.3f um" $east] "plan 16 um"
+    note west_column [format "%.3f um" $west] "plan 68 um"
+    note spine [format "%.3f um" $spine] "plan 60 um"
+    note east_column [format "%.3f um" $east] "plan 36 um"
 }
 
 finish
