@@ -5,6 +5,10 @@ SYNTH ?= gatesyn
 PNR ?= laypnr
 EQUIV ?= eqcheck
 
+# Simulation: $(call sim_run,TOP,FILES,DEFINES) compiles and runs in one step;
+# the bench's own plusargs follow the call.
+sim_run = $(SIM) $(addprefix +define+,$(3)) $(2) --top $(1)
+
 # Thread count for synthesis and layout, pinned so that runs repeat and other work keeps cores
 THREADS ?= 6
 
