@@ -18,8 +18,8 @@ RESET_CHECK_TILE_FILES ?= $(call reset_check_rtl,oxb_tile) tb/models/ICGx1_ASAP7
 define reset_check_run
 	@mkdir -p $(RESET_CHECK_DIR)
 	@status=0; \
-	$(SIM) $(RESET_CHECK_SIM_FLAGS) +define+OXB_OC=$(RESET_CHECK_OC) $(2) scripts/reset_check.sv \
-	    --top reset_check_$(1) $(RESET_CHECK_PLUSARGS) > $(RESET_CHECK_DIR)/$(1).log 2>&1 || status=$$?; \
+	$(call reset_check_sim,reset_check_$(1),$(2) scripts/reset_check.sv,OXB_OC=$(RESET_CHECK_OC)) \
+	    $(RESET_CHECK_PLUSARGS) > $(RESET_CHECK_DIR)/$(1).log 2>&1 || status=$$?; \
 	grep -E '^(ERROR|RESET CHECK)' $(RESET_CHECK_DIR)/$(1).log | head -12; \
 	if [ $$status -eq 0 ] && grep -q '^RESET CHECK PASS' $(RESET_CHECK_DIR)/$(1).log \
 	   && ! grep -q '^RESET CHECK FAIL' $(RESET_CHECK_DIR)/$(1).log; then \

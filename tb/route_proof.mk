@@ -8,7 +8,7 @@ ROUTE_PROOF_BENCH := tb/oxb_route_proof.sv
 
 route-proof:
 	mkdir -p $(ROUTE_PROOF_DIR)
-	$(SIM) $(ROUTE_PROOF_RTL) rtl/oxb_route.sv $(ROUTE_PROOF_BENCH) --top oxb_route_proof \
+	$(call sim_run,oxb_route_proof,$(ROUTE_PROOF_RTL) rtl/oxb_route.sv $(ROUTE_PROOF_BENCH)) \
 		> $(ROUTE_PROOF_DIR)/proof.log 2>&1 || { tail -n 20 $(ROUTE_PROOF_DIR)/proof.log; exit 1; }
 	grep "^route proof:" $(ROUTE_PROOF_DIR)/proof.log
 	grep -q "ROUTE PROOF PASS" $(ROUTE_PROOF_DIR)/proof.log
@@ -20,7 +20,7 @@ route-proof-broken:
 	sed "s/taken_second\[c\] ? 2'd2 :/taken_second[c] ? 2'd3 :/" rtl/oxb_route.sv \
 		> $(ROUTE_PROOF_DIR)/broken/oxb_route.sv
 	! cmp -s rtl/oxb_route.sv $(ROUTE_PROOF_DIR)/broken/oxb_route.sv
-	! $(SIM) $(ROUTE_PROOF_RTL) $(ROUTE_PROOF_DIR)/broken/oxb_route.sv $(ROUTE_PROOF_BENCH) \
-		--top oxb_route_proof > $(ROUTE_PROOF_DIR)/broken/proof.log 2>&1
+	! $(call sim_run,oxb_route_proof,$(ROUTE_PROOF_RTL) $(ROUTE_PROOF_DIR)/broken/oxb_route.sv $(ROUTE_PROOF_BENCH)) \
+		> $(ROUTE_PROOF_DIR)/broken/proof.log 2>&1
 	grep "^route proof:" $(ROUTE_PROOF_DIR)/broken/proof.log
 	grep -q "ROUTE PROOF FAIL" $(ROUTE_PROOF_DIR)/broken/proof.log

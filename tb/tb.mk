@@ -41,17 +41,17 @@ bench-oc2: $(addprefix $(BENCH_DIR)/sim/oc2.,$(addsuffix .log,$(OC2_TESTS)))
 
 $(BENCH_DIR)/sim/tile.%.log: FORCE
 	@mkdir -p $(@D)
-	@status=0; $(SIM) $(TILE_BENCH) --top oxb_tile_tb +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || status=$$?; \
+	@status=0; $(call sim_run,oxb_tile_tb,$(TILE_BENCH)) +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || status=$$?; \
 	$(call bench_verdict,$@,tile $*)
 
 $(BENCH_DIR)/sim/top.%.log: FORCE
 	@mkdir -p $(@D)
-	@status=0; $(SIM) $(TOP_BENCH) --top oxb_top_tb +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || status=$$?; \
+	@status=0; $(call sim_run,oxb_top_tb,$(TOP_BENCH)) +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || status=$$?; \
 	$(call bench_verdict,$@,top $*)
 
 $(BENCH_DIR)/sim/oc2.%.log: FORCE
 	@mkdir -p $(@D)
-	@status=0; $(SIM) +define+OXB_OC=2 $(TOP_BENCH) --top oxb_top_tb +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || status=$$?; \
+	@status=0; $(call sim_run,oxb_top_tb,$(TOP_BENCH),OXB_OC=2) +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || status=$$?; \
 	$(call bench_verdict,$@,top OC=2 $*)
 
 # Verilator build, as sign-off makes it
