@@ -34,7 +34,7 @@ help:
 	@echo "synthesis:  synth-tile synth-top synth-request-table"
 	@echo "layout:     place-tile place-top route-tile views-tile route-top clock-top images"
 	@echo "hand-off:   handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, in build/handoff)"
-	@echo "checks:     early check-floorplan checks equiv equiv-fault scan-sim scan-sim-fault"
+	@echo "checks:     early check-floorplan checks hold-report equiv equiv-fault scan-sim scan-sim-fault"
 	@echo "            test (what CI runs)"
 	@echo "            signoff (both levels from scratch to GDS, hand-off views, the sign-off command, checks)"
 

@@ -43,3 +43,17 @@ proc read_flow_constraints {} {
     source $platform_dir/setRC.tcl
     set_dont_use $layout_dont_use
 }
+
+# Hold repair
+# A level may name delay cells for it in hold_cells. The dont-use list bars them with the kit's other
+# weak xp cells, so they are freed for this repair alone, and setup repair and sizing never pick them.
+proc repair_hold {margin} {
+    global hold_cells
+    if {[info exists hold_cells]} {
+        unset_dont_use $hold_cells
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[info exists hold_cells]} {
+        set_dont_use $hold_cells
+    }
+}

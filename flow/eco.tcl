@@ -26,7 +26,7 @@ puts [format "before: setup WNS %.1f ps, hold WNS at the fast corner %.1f ps" \
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -29,6 +29,7 @@ set report [env_or REPORT ""]
 if {$report ne ""} {
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${report}_setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > ${report}_hold.rpt
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > ${report}_hold_endpoints.rpt
 }
 
 finish

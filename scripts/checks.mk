@@ -132,3 +132,14 @@ check-outline:
 
 check-vt:
 	$(call check_one,$(CHECK_LAYOUT_ENV) $(CHECK_LAYOUT_RUN) scripts/check_vt.tcl,$(CHECK_OUT)/check-vt.log)
+
+# Hold buffers of the top by the paths they delay, after the tree and after routing. A record for
+# runs/, with no limit.
+.PHONY: hold-report
+hold-report:
+	@mkdir -p $(CHECK_OUT)
+	@for stage in 7_cts 8_route; do \
+	    DB=$(CHECK_TOP_DIR)/$$stage.odb REPORT=$(CHECK_OUT)/hold_buffers_$$stage.txt $(CHECK_TIMING_RUN) scripts/hold_buffers.tcl \
+	        > $(CHECK_OUT)/hold_buffers_$$stage.log 2>&1 || { tail -5 $(CHECK_OUT)/hold_buffers_$$stage.log; exit 1; }; \
+	    grep -e '^hold_buffers' -e '^class' $(CHECK_OUT)/hold_buffers_$$stage.txt | sed "s/^/$$stage  /"; \
+	done

@@ -326,6 +326,8 @@ if {$delays} {
     set_dont_touch [get_cells clk_trunk_delay_*]
 }
 
+source flow/oxb_top/scan_order.tcl
+
 # Port budgets follow the tree to the registers' mean arrival, so the SDC is read again.
 # setRC.tcl resets the clock wires, which are set once more.
 set ::clock_tree_built 1
@@ -346,7 +348,7 @@ if {[sta::worst_slack_scene $slow max] < 0} {
     repair_timing -setup -setup_margin $setup_margin
     set_opt_config -keep_sizing_vt 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -36,7 +36,7 @@ if {[sta::worst_slack_scene $slow max] < 0} {
     repair_timing -setup -setup_margin $setup_margin
     set_opt_config -keep_sizing_vt 1
 }
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $build/8_congestion_repaired.rpt -congestion_iterations 100

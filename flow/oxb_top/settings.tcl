@@ -49,7 +49,10 @@ set tap_trim_rounds 24
 # timing repair after the tree (ps)
 set setup_margin 10
 set hold_margin 10
-set route_hold_margin 5
+set route_hold_margin 10
+# Input ports need 25 to 50 ps at the fast corner, which took four to six BUFx2 of about 10 ps a
+# path. The delay cells give 12 (HB1) to 34 ps (HB4) each.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set route_adjustments {M2-M7 0.25}
@@ -64,4 +67,4 @@ set route_wns_limit 30
 
 # ECO on the routed database (ps)
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
