@@ -57,7 +57,8 @@
       "+test=grant",
       "+test=latency",
       "+test=skew_half",
-      "+test=reset_writes"
+      "+test=reset_writes",
+      "+test=ring_race"
     ]
   },
   "spec": "doc/plan.rst",

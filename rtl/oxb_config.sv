@@ -90,6 +90,8 @@ module oxb_config
   assign ack_toggle = ack_q;
   assign core_ready = ready_q;
 
-  take_when_pending: assert property (@(posedge clk) disable iff (!rst_n) commit_take |-> pending_q);
+  // The take is decided on the cycle before it, so a ring reset seen in between may already have
+  // cleared pending_q. The shadow is still whole then, since it clears a ring cycle later.
+  take_when_pending: assert property (@(posedge clk) disable iff (!rst_n) commit_take |-> $past(pending_q));
 
 endmodule

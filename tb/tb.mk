@@ -3,7 +3,7 @@
 BENCH_DIR := build/bench
 BENCH_PERIOD := 0.741
 TILE_TESTS := mac_random depth timing reset
-TOP_TESTS := workload random backpressure depth core_reset ring_reset commit grant latency skew_half reset_writes
+TOP_TESTS := workload random backpressure depth core_reset ring_reset commit grant latency skew_half reset_writes ring_race
 OC2_TESTS := random
 
 # RTL lists are the design files that sign-off reads
