@@ -30,7 +30,7 @@ TOP_RTL := $(call design_files,oxb_top)
 .PHONY: help
 help:
 	@echo "models:     model model-faults route-proof route-proof-broken"
-	@echo "benches:    bench bench-verilator bench-oc2 reset-check"
+	@echo "benches:    bench bench-verilator bench-oc2 reset-check port-check"
 	@echo "synthesis:  synth-tile synth-top synth-request-table"
 	@echo "layout:     place-tile place-top route-tile views-tile route-top clock-top images"
 	@echo "hand-off:   handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, in build/handoff)"
@@ -42,6 +42,11 @@ help:
 # A stamp holds the hashes of a step's committed inputs and settings, and is rewritten only when
 # they change, so that checkout dates never rerun a step. Built inputs are followed by date.
 FORCE:
+.PHONY: port-check
+# The top's ports at every allowed OC, against those at OC = 4
+port-check:
+	python3 scripts/port_check.py
+
 .PHONY: FORCE
 define stamp
 	@mkdir -p $(@D)
@@ -157,7 +162,7 @@ signoff-bench-tile:
 signoff-bench-top:
 	$(SIGNOFF_RUN) signoff/oxb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/oxb_top.bench
 
-test: signoff-bench-tile signoff-bench-top place-tile ci-route-tile place-top ci-route-top early check-floorplan
+test: port-check signoff-bench-tile signoff-bench-top place-tile ci-route-tile place-top ci-route-top early check-floorplan
 
 ci: test
 

@@ -83,3 +83,75 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the top's own flops join the tile chains after global placement"
+
+# Faults of the design review, one for each serious case
+
+# Row 1, windows kept inside one output row
+[[fault]]
+patch = "tests/faults/no_row_wrap.patch"
+fails = "bench:run/test=workload"
+
+# Row 2, the one-word-per-quad merge rule in place of the delivery count
+[[fault]]
+patch = "tests/faults/narrow_merge.patch"
+fails = "bench:run/test=grant"
+
+# Row 2.1, a ring reset alone leaves the core's toggles as they were
+[[fault]]
+patch = "tests/faults/ring_reset_toggles.patch"
+fails = "bench:run/test=ring_reset"
+
+# Row 2.2, a commit sent during a core reset is taken and lost
+[[fault]]
+patch = "tests/faults/commit_in_core_reset.patch"
+fails = "bench:run/test=core_reset"
+
+# Row 2.3, weights taken after a core reset before a flagged descriptor
+[[fault]]
+patch = "tests/faults/weights_before_flag.patch"
+fails = "bench:run/test=core_reset"
+
+# Row 2.5, skew_half ignored by the address generators
+[[fault]]
+patch = "tests/faults/skew_half_ignored.patch"
+fails = "bench:run/test=skew_half"
+
+# Row 6, psum_first one beat late
+[[fault]]
+patch = "tests/faults/psum_first_late.patch"
+fails = "bench:run/test=backpressure"
+
+# Row 5, core readies and valids fall with their logic's reset
+[[fault]]
+patch = "tests/faults/core_ready_late.patch"
+fails = "bench:run/test=core_reset"
+
+# Row 5, ring ready and valid fall with the ring logic's reset
+[[fault]]
+patch = "tests/faults/ring_ready_late.patch"
+fails = "bench:run/test=ring_reset"
+
+# Row 4, shadow writes not held while a commit is unacknowledged
+[[fault]]
+patch = "tests/faults/writes_during_commit.patch"
+fails = "bench:run/test=commit"
+
+# Row 7, half-empty partial-sum beats at OC = 2 (only the OC = 2 bench sees it)
+[[fault]]
+name = "oc2_half_beats"
+patch = "tests/faults/oc2_half_beats.patch"
+command = "make bench-oc2"
+says = "FAIL  top OC=2 random"
+
+# Row 2.4, ring-reset indication asserting with the shadow clear
+[[fault]]
+patch = "tests/faults/ring_indication_late.patch"
+fails = "bench:run/test=ring_race"
+
+# Row 7, the weight port narrowed to 64 x OC bits. No simulation sees it, since the block
+# uses only the low 64 x OC bits, so the port check catches it.
+[[fault]]
+name = "oc2_narrow_weights"
+patch = "tests/faults/oc2_narrow_weights.patch"
+command = "make port-check"
+says = "FAIL  OC=2 wgt_data"
