@@ -33,6 +33,7 @@ $(HANDOFF)/$(1)/MANIFEST: $(2)/final.gds $(2)/final.v $(2)/$(1).lef \
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(3) $$(@D)/
 	commit=$$$$(git rev-parse HEAD)$$$$(test -z "$$$$(git status --porcelain --untracked-files=no)" || echo ' with local changes'); \
 	cd $$(@D) && { echo "# $(1) hand-off views, built from commit $$$$commit"; \
+	    echo "# run: make $(or $(MAKECMDGOALS),handoff) THREADS=$(THREADS), written $$$$(date -u +%Y-%m-%dT%H:%MZ)"; \
 	    sha256sum $$$$(ls | grep -v MANIFEST); } > MANIFEST.new && mv MANIFEST.new MANIFEST
 	@echo "hand-off views of $(1) in $$(@D)"
 endef
