@@ -4,7 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work, and the
 fixed plan was reviewed once more. Each row gives the failing case that was
 shown, the fix now in the specification and the test or run that covers it.
-Rows 1 to 9 are the first review and rows 2.1 to 2.5 the second. The model
+Rows 1 to 9 are the first review and rows 2.1 to 2.5 the second. Each
+serious case also has a fault: a patch under ``tests/faults/`` that puts the
+failing behaviour back into a copy of the design, and the bench run or own
+check that must then fail (the ``[[fault]]`` entries of the top's sign-off
+configuration, run by the sign-off command's faults check). The model
 checks (``make model``) cover the request table's grant, merge and replay
 rules only, not the commit handshake. Top bench
 runs are named by their ``test=`` plusarg and tile bench runs by ``tile``
@@ -12,13 +16,14 @@ before it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 31 20
+   :widths: 5 31 8 28 16 12
 
    * - Row
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Fault
    * - 1
      - With windows kept inside one output row, a 28-wide dilation-2 3x3
        layer and a 56-to-28 stride-2 layer keep at most 77.8% of the columns
@@ -29,6 +34,7 @@ before it.
        and the specification tabulates the best skew for widths 16 to 256.
      - ``test=workload`` (``FIGURE sustained_pct``), the skew table and
        ``scripts/skew_table.py``
+     - ``no_row_wrap``
    * - 2
      - Column 0 wants word A of bank 1, and columns 3 (group 0) and 4
        (group 1) want word B of bank 0. The one-word-per-quad rule refused
@@ -41,6 +47,7 @@ before it.
        specification. The narrower rule stays as the fallback if the count
        misses the grant-loop budget.
      - ``test=grant``, ``make route-proof``, ``make model``
+     - ``narrow_merge``
    * - 3
      - After one commit the request toggle and the core's copy are both 1.
        A ring reset alone clears the toggle, and the core copies reset
@@ -52,6 +59,7 @@ before it.
        seen when it leaves its own reset. A core reset returns the active
        configuration to its defaults and needs a fresh commit.
      - ``test=core_reset``, ``test=ring_reset``, ``test=commit``
+     - ``ring_reset_toggles``, ``commit_in_core_reset``
    * - 4
      - Back-to-back windows leave no moment with nothing in flight, so a
        new layer runs with the old row base. Without an acknowledge the ring
@@ -63,6 +71,7 @@ before it.
        request stage. The core acknowledges the copy, and the ring holds
        back shadow writes until then.
      - ``test=commit``
+     - ``writes_during_commit``
    * - 5
      - The ring had no ready, so bytes sent during a ring reset and in the
        cycle after it were lost. Core ready registers were still high at the
@@ -73,6 +82,7 @@ before it.
        least one cycle before the logic behind it enters reset and rises
        after it has left.
      - ``test=core_reset``, ``test=ring_reset``, tile ``test=reset``
+     - ``core_ready_late``, ``ring_ready_late``
    * - 6
      - A core reset after beats 0 to 2 of a window leaves a receiver that
        was not reset counting beats three behind for good, and the data
@@ -81,6 +91,7 @@ before it.
      - ``psum_first`` and ``psum_last`` frame each window, and a receiver
        drops a window cut short.
      - ``test=core_reset`` (``psum_ready`` toggling), ``test=backpressure``
+     - ``psum_first_late``
    * - 7
      - At ``OC`` = 2 the weight port shrank to 128 bits against the
        required 256-bit stream, and partial-sum beats went out half empty.
@@ -89,6 +100,7 @@ before it.
        ``64 x OC`` bits, and each partial-sum beat carries
        ``floor(256 / (32 OC))`` columns.
      - ``make bench-oc2``
+     - ``oc2_half_beats``, ``oc2_narrow_weights``
    * - 8
      - 741 ps less uncertainty, setup, clock-to-output and 5% OCV leaves
        about 585 ps for the grant loop, not 650 ps, and the loop does more
@@ -98,6 +110,7 @@ before it.
        against 585 ps, and the request table is synthesized alone at the
        slow corner before the rest.
      - the request-table synthesis record in ``runs/``
+     - none (minor)
    * - 9
      - With every flop balanced to the far tiles (up to 650 ps of
        insertion), the bank, ready and partial-sum outputs would miss their
@@ -108,6 +121,7 @@ before it.
        Each interface's registers stay within 30 ps of their mean, and the
        integration notes give that mean.
      - the top's sign-off timing run after the clock tree
+     - none (rejected)
    * - 2.1
      - After a commit the request and acknowledge toggles are both 1. A
        ring reset clears the request to 0, and the ring then sees the
@@ -118,6 +132,7 @@ before it.
      - While the core sees the ring in reset it forces its seen-request
        value and its acknowledge toggle to 0, the request's reset value.
      - ``test=ring_reset``
+     - ``ring_reset_toggles``
    * - 2.2
      - A commit packet arrives while the core is in reset, or before it has
        aligned its toggles. The core takes the flipped request as already
@@ -129,6 +144,7 @@ before it.
        back commit packets until the core is ready and while an earlier
        commit is unacknowledged.
      - ``test=core_reset``, ``test=commit``
+     - ``commit_in_core_reset``
    * - 2.3
      - After a core reset in mid-layer the sequencer keeps sending the
        layer's remaining descriptors, which run on the default
@@ -139,6 +155,7 @@ before it.
        ``new_config``, and ``wgt_ready`` stays low, until a flagged
        descriptor arrives. The weight source restarts at that window.
      - ``test=core_reset``
+     - ``weights_before_flag``
    * - 2.4
      - A ring reset clears the shadow registers in the ring cycle in which
        the core takes a pending commit, because the core sees the reset two
@@ -148,9 +165,10 @@ before it.
      - The ring-reset indication to the core comes from a stage that
        asserts at least one full ``ring_clk`` cycle before the shadow
        registers and the request toggle are cleared.
-     - ``test=ring_reset`` (reset during a pending commit). No simulation
-       lands the copy inside the two-cycle window itself, so the order of
-       the reset stages is what protects it.
+     - ``test=ring_reset`` (reset during a pending commit) and
+       ``test=ring_race``, which offers the flagged descriptor at twenty
+       offsets after the ring reset while a commit is pending
+     - ``ring_indication_late``
    * - 2.5
      - A stride-2 layer reads input rows two apart in a wrapped window, so
        ``skew * y`` turns them by an even amount. At output widths 40 and
@@ -160,3 +178,4 @@ before it.
      - The ``skew_half`` bit makes the row term ``skew * floor(y/2)``. With
        an odd skew such as 5 both widths reach 100%.
      - ``test=skew_half``, ``test=workload``, the skew table
+     - ``skew_half_ignored``

@@ -162,6 +162,31 @@ and it ended after 533 s with no answer. With the tile's box appended to each
 stage and the same scan pins taken off, the stages were read and the proof
 took 10 s. ``tools/equiv_boxes.py`` makes both edits on a copy of the stages.
 
+The address generators' row base
+=================================
+
+Sign-off's own RTL check (``rtl``) passes on the top with a note: 6 of its
+53,407 compare points are not proved but rest on 20,000 random cycles. They
+are bits 5 to 7 of each lane of ``u_feed.u_addr_gen.current_row_base_q``,
+which holds ``row_base + y * row_pitch`` cut to 8 bits. Sign-off proves each
+point with a SAT solver under a fixed conflict budget, and the top bits of a
+multiplier are the classic case where such a proof runs out of budget, since
+synthesis builds the product as a different tree of partial products from the
+one that the RTL reader writes. The lower five bits, with shorter carry
+chains, are proved.
+
+The project's own run does prove them. The reference holds
+``current_row_base_q`` as one 16-bit register word, which is one of the 528
+register words among the top's 7,267 compare points, and ``make equiv`` on
+the top built with the hold changes of runs/runs.csv row 36 (top ``6_place``
+against the RTL, 7 s, then ``8_route`` against ``6_place`` register by
+register, 2 s) ended equivalent with the certificate accepted. The synthesis stages, whose adder ladder
+names the partial products, guided the search there. They are hints that the
+checker does not trust, so the result rests on the certificate alone. The two
+checks still differ in what they read: sign-off's check reads the RTL with
+its own reader and proves those six bits only by simulation, and the
+README lists that.
+
 What is not covered
 ===================
 

@@ -46,6 +46,9 @@ Setting                    Use
 ``hold_margin``            routes, ps
 ``eco_setup_margin``,      repair targets of the ECO, ps
 ``eco_hold_margin``
+``route_hold_margin``      hold target of the top's repair on global routes,
+                           ps
+``hold_cells``             delay cells freed for hold repair alone (top)
 ``block_fast_libs``        fast-corner Liberty of hardened blocks (the slow
                            one comes with ``BLOCKS``)
 ``block_gds``              GDS of hardened blocks, for the final merge
@@ -292,7 +295,12 @@ latest one as first measured (five buffers in the final run, leaving 355 to
 
 After the tree the constraints are read again, so that the port budgets count
 from the registers' mean arrival, and setup and hold are repaired with the
-slow and fast corners loaded (hold margin 10 ps, 5 ps on global routes).
+slow and fast corners loaded (hold margin 10 ps, 15 ps on global routes).
+Hold repair at the top may use the kit's delay cells HB1 to HB4, which the
+dont-use list otherwise bars with the other weak ``xp`` cells, so an input
+port takes one or two cells where it took four to six BUFx2. Before the
+repair, the top's core scan runs are ordered again by clock leaf (see the
+scan document). ``runs/top_hold.rst`` gives the counts before and after.
 ``scan_en`` reaches its 16,915 pins through a tree of 1,487 buffers that the
 repairs build (fanout at most 59), since the flow times it like a data input.
 

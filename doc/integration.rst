@@ -10,10 +10,10 @@ M1 to M7, and the power mesh takes M8 and M9, with the supply pins ``VDD``
 and ``VSS`` on M9. What the ports do, cycle by cycle, is in the interface
 specification. This note gives what chip integration needs on top of it.
 
-The figures below come from the routed top and the routed tile of commit
-``e5d0668`` (runs.csv row 33; pin stretches from ``scripts/pin_table.py`` on
-the top's ``final.def``, clock arrivals from ``make checks`` on the same
-build).
+The figures below come from the release run (runs.csv rows 42 to 45): pin
+stretches from ``scripts/pin_table.py`` on the top's ``final.def``, clock
+arrivals from ``make checks``, power and drop from the sign-off command. The
+pins have not moved since the floorplan of commit ``e5d0668``.
 
 Ports
 =====
@@ -85,26 +85,51 @@ interface's registers are those that its input ports reach and those that
 drive its output ports. Each register's arrival is taken midway between its
 early and late arrival, and the mean is over the interface's registers.
 
-Measured on the routed top (``make checks``, row 33):
+Measured on the routed top of the release run (``make checks``):
 
-================ ======== =========== =========== ========================
-Interface        Clock    Registers   Slow (ps)   Fast (ps)
-================ ======== =========== =========== ========================
-``bank_rdata``   clk      1,024       375.2       239.2
-``bank_req_*``   clk      144         373.0       235.9
-``wgt_*``,       clk      1,123       372.2       236.8
-``desc_*`` in
-``wgt_ready``,   clk      2           370.6       235.1
+================ ======== =========== ================= =================
+Interface        Clock    Registers   Slow (ps)         Fast (ps)
+                                      mean (range)      mean (range)
+================ ======== =========== ================= =================
+``bank_rdata``   clk      1,024       380.1 (377.0 to   242.9 (239.7 to
+                                      383.3)            245.4)
+``bank_req_*``   clk      144         378.2 (373.7 to   239.6 (236.2 to
+                                      383.5)            243.8)
+``wgt_*``,       clk      1,123       376.4 (371.7 to   240.0 (236.8 to
+``desc_*`` in                         380.0)            243.0)
+``wgt_ready``,   clk      2           375.3             238.7
 ``desc_ready``
-``psum_ready``   clk      23          364.9       229.9
-``psum_*`` out   clk      259         368.8       234.2
-ring in          ring_clk 24          89.1        51.7
-ring out         ring_clk 10          96.0        55.6
-================ ======== =========== =========== ========================
+``psum_ready``   clk      23          369.6 (365.9 to   233.3 (231.1 to
+                                      376.9)            237.3)
+``psum_*`` out   clk      259         373.6 (366.7 to   237.6 (231.4 to
+                                      382.5)            242.4)
+ring in          ring_clk 24          88.8 (58.2 to     51.6 (34.2 to
+                                      104.2)            60.4)
+ring out         ring_clk 10          95.6 (58.7 to     55.5 (34.7 to
+                                      105.0)            60.8)
+================ ======== =========== ================= =================
 
-Over all 33,352 ``clk`` registers of the top and the twelve tiles the
-arrival runs from 348.5 to 386.9 ps at the slow corner (skew 38.4 ps) and
-from 219.0 to 242.0 ps at the fast one (23.0 ps).
+Clock pins
+==========
+
+The flat check times every register of the top and of the twelve tiles
+from the clock pin, on the routed netlists and parasitics of both levels.
+
+============ ====================== ===================== =====================
+Clock pin    Registers              Slow corner           Fast corner
+============ ====================== ===================== =====================
+``clk``      33,352 (top and tiles) insertion 392.6 ps,   insertion 246.7 ps,
+                                    skew 39.3 ps          skew 24.3 ps
+``ring_clk`` 120                    insertion 110.1 ps,   insertion 62.6 ps,
+                                    skew 51.9 ps          skew 28.5 ps
+============ ====================== ===================== =====================
+
+
+At the slow corner the top's own ``clk`` registers arrive from 364.7 to
+392.6 ps (mean 376.2 ps), and each tile's over about 10 ps, from 370.3 to
+379.7 ps in ``u_tile_0`` down to 353.3 to 362.6 ps in ``u_tile_11``. Insertion is the latest arrival and skew
+the spread over all registers of the clock, limits 650 ps and 120 ps. Both
+clock pins take a ``BUFx2_ASAP7_75t_L`` as driver in the block's timing.
 
 Note that the input registers of the weights and descriptors include the
 weight FIFO's four entries, which the ports write directly.
@@ -136,6 +161,97 @@ fresh commit and a flagged descriptor restore the running layer. A ring
 reset alone clears the shadow registers but leaves the active
 configuration, and is meant for the whole ring at once. The interface
 specification lists each port's behaviour under each reset.
+
+Programming the ring and committing
+===================================
+
+The ring carries packets of a header byte (``op`` in bits 7:6, ``hop`` in
+bits 5:0), then for a write an address byte and a data byte. A packet with
+``hop`` other than 0 passes on with ``hop`` less one. The block's node takes
+a packet with ``hop`` 0. Writes land in the shadow registers, which the core
+does not read. A commit packet (``op`` 1, header alone) asks the core to copy
+the whole shadow in one core cycle. The ring holds a commit back with
+``ring_in_ready`` low until the core is ready and no earlier commit is
+unacknowledged, and it holds back every later write until the core has
+acknowledged the copy, so a layer's writes can follow its commit at once.
+
+The copy itself happens when the layer's first descriptor, the one with
+``new_config`` set, reaches the head of the descriptor queue and no window
+is in flight. That descriptor's window runs on the new configuration, and
+every window before it on the old one. The register map and packet format
+are in the interface specification (Configuration ring, Configuration
+registers, Configuration commit).
+
+Routing layers and the power grid
+=================================
+
+Signals and clocks route on M1 to M7, and nothing of the block's own wiring
+lies on M8 or M9 except the supply mesh. The tiles route on M1 to M5 and take
+their supply on M5 pins, which the top's mesh reaches through stacked vias.
+
+================ ========== ===================================================
+Layer            Direction  Supply in the block
+================ ========== ===================================================
+M1, M2           rails      followpins, 18 nm
+M5               vertical   straps of 0.12 um every 5.4 um over the top's cells
+M8               horizontal straps of 0.576 um every 10.8 um, VDD and VSS
+M9               vertical   straps of 1.6 um every 10.8 um per net, the pins
+================ ========== ===================================================
+
+The supply pins are the M9 straps themselves: ``VDD`` at x = 10.0 um plus
+multiples of 10.8 um (32 straps, the last at 344.8 um) and ``VSS`` at
+x = 4.6 um plus multiples of 10.8 um (33 straps, the last at 350.2 um), each
+1.6 um wide and running from y = 1.071 to 176.049 um, counted from the
+die's south-west corner. The M8 straps are inside the block and are not
+pins. The chip's grid joins the block on M9: its VDD and VSS straps continue
+the block's at the same x positions and 10.8 um pitch across the north and
+south edges, or bumps land on the straps directly. The static drop below was
+taken with every M9 pin shape as an ideal source.
+
+Power and static drop
+=====================
+
+The sign-off command computes power at the typical corner from the activity
+of the bench run ``test=workload`` (the dilation-2 and stride-2 3x3 layer
+mix, 5.57 us of simulated time at a sustained throughput of 98.7%):
+
+======================== ===========
+Part                     Power
+======================== ===========
+top's own cells          63.8 mW (clock network 13.4 mW)
+twelve tiles             60.1 mW (5.01 mW each, from the tile's own run)
+whole block              123.9 mW
+======================== ===========
+
+That is 690 nJ for the workload. Leakage is 0.14 mW of it.
+
+The static drop is judged against a 3% budget for the supply, split as 2%
+for the top and 1% for the tile. The top measured 1.55% (10.9 mV), with
+ideal supplies at every M9 pin shape, and each tile 0.24% (1.7 mV) from its
+M5 pins, so the block uses 1.79% of the 3%. The chip's grid and bumps come
+on top of that.
+
+What was not checked
+====================
+
+- The deck ran on the sample of windows that the sign-off command draws at
+  its default seed, 130 of the top's 648. The other 518 windows were not run
+  (``runs/top_signoff.rst``).
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins, extracted no devices, and did not look inside the tiles at the
+  top.
+- The drop is static, with ideal supplies at every M9 pin shape, and the
+  tiles' share of power is what their Liberty states. No dynamic drop,
+  electromigration or package was analysed.
+- Power comes from a simulation without cell delays, so glitch power is left
+  out.
+- Timing at the top uses the tiles' Liberty views. The flat run of
+  ``make checks`` times both levels together at the slow and fast corners,
+  not the typical one.
+- Crossings between ``clk`` and ``ring_clk`` are judged by structure in the
+  sign-off command and by the benches, not by any formal proof of the
+  handshake.
+- The release has no silicon behind it, and no chip-level timing was run.
 
 Hand-off views
 ==============

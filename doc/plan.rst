@@ -33,7 +33,10 @@ accumulation therefore never saturates or wraps, and we need no guard bits.
 array and the drain scale with it (``8 x OC`` MACs, ``64 x OC`` weight bits
 per tap, ``32 x OC`` drain bits), and both 256-bit ports keep their width.
 ``OC`` is fixed once, after the first synthesis, to bring the placed total
-nearest 330,000 cells.
+nearest the planned size. The first plan estimated about 330,000 cells. The
+design as built sets the plan at about 173,000 placed cells: twelve tiles of
+about 9,500 and the top's own about 59,000, of which about 3,800 are hold
+delay cells (Tile and die size).
 
 A small example
 ---------------
@@ -399,8 +402,9 @@ pins.
 Tile and die size
 -----------------
 
-The first estimate was 25,000 cells per tile at ``OC`` = 4, which gave a
-tile of 58 x 93 um and a die of about 462 x 231 um. The first synthesis
+The planned size is the measured one. The first estimate, kept here as
+history, was 25,000 cells per tile at ``OC`` = 4 and about 330,000 in all,
+which gave a tile of 58 x 93 um and a die of about 462 x 231 um. The first synthesis
 came out far below it, at 7,832 cells and 1,178 um² of cells for the tile
 (``OC`` = 4 is the largest size allowed, so the estimate cannot be reached by
 the sizing parameter). The layout flow sizes the tile's core from the

@@ -39,10 +39,20 @@ That is 1,493 flops, every flop of the tile.
 Top
 ---
 
-Core chain ``k`` starts at ``scan_in[k]`` with a run of the top's own core
-flops and then passes through tile chains ``6k`` to ``6k+5``, where tile chain
-``q`` is chain ``q mod 4`` of tile ``q / 4``. Chain 8 holds the ring domain's
-flops alone, so no chain crosses between ``clk`` and ``ring_clk``.
+Core chain ``k`` starts at ``scan_in[k]``, passes through tile chains ``6k``
+to ``6k+5``, where tile chain ``q`` is chain ``q mod 4`` of tile ``q / 4``,
+and ends with a run of the top's own core flops ahead of ``scan_out[k]``.
+Chain 8 holds the ring domain's flops alone, so no chain crosses between
+``clk`` and ``ring_clk``.
+
+The runs are stitched by location after global placement, before the clock
+tree exists. A shift link between flops on two clock leaves needs hold delay
+at the fast corner where one within a leaf does not, so the clock tree stage
+orders each run again by leaf once the tree is built
+(``flow/oxb_top/scan_order.tcl``). Leaves follow their mean place in the run,
+the flops of a leaf keep their run order, and the run's last flop stays last.
+Lengths do not change. Links across leaves fell from 10,627 to 2,078 and the
+shift paths' hold buffers from 1,579 to 318 (``runs/top_hold.rst``).
 
 ===== ========= ================================= ======= ==========
 Chain Top flops Tile chains (tile.chain)          Flops   Inverting

@@ -10,8 +10,8 @@ Input                            Exit  Failing checks
 ================================ ===== =============================================
 ``6_place.def`` as built         0     none, 12 passed
 pin ``wgt_data[0]`` moved to the 1     ``pin_side``: 1 pin elsewhere,
-north edge (``FIXED ( 1233 56990     ``{wgt_data[0] north M3}``
-) S``)
+north edge                             ``{wgt_data[0] north M3}``
+(``FIXED ( 1233 56990 ) S``)
 SI of one flop in chain 2 taken  1     ``chain_2`` stops after 169 flops with no
 off its net                            next link, ``chains_cover``: 1,289 of
                                        1,493 scan flops on a chain

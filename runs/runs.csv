@@ -34,3 +34,13 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 33,oxb_top,detailed route (top runs behind the tiles in each core chain),+25.3,0.0,+7.7 (fast),0.096,0,0,10621 (no taps),66239,2.5,e5d0668,runs/top_route.rst
 34,oxb_tile,sign-off from a clean checkout (make signoff; recorded),+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,e5d0668,runs/tile_signoff.rst
 35,oxb_top,sign-off from a clean checkout (make signoff; recorded),+30.7,0.0,+6.9 (fast),0.096,0,0,10621 (no taps),66239,2.5,e5d0668,runs/top_signoff.rst
+36,oxb_top,detailed route (hold repair with delay cells),+18.9,0.0,+8.6 (fast),0.096,0,0,10246 (no taps),62744,2.6,98f2bf1 + work,runs/top_hold.rst
+37,oxb_top,detailed route (route hold margin 10 ps),+17.7,0.0,+8.8 (fast),0.096,0,0,10246 (no taps),62729,2.6,98f2bf1 + work,runs/top_hold.rst
+38,oxb_top,detailed route (scan runs ordered by clock leaf),+15.2,0.0,+9.2 (fast),0.096,0,0,10008 (no taps),58990,2.7,09e4998,runs/top_hold.rst
+39,oxb_top,sign-off on the build of row 38 (not recorded),+21.9,0.0,+6.6 (fast),0.096,0,0,10008 (no taps),58990,2.7,09e4998 + work,runs/top_signoff.rst
+40,oxb_top,detailed route (route hold margin 15 ps),+14.5,0.0,+11.4 (fast),0.096,0,0,10019 (no taps),59145,2.7,a94a754,runs/top_hold.rst
+41,oxb_top,detailed route (route hold margin 20 ps; not kept),+5.1,0.0,+16.0 (fast),0.096,0,0,10290 (no taps),63808,2.5,a94a754 + work,runs/top_hold.rst
+42,oxb_tile,sign-off from a clean checkout (make signoff; recorded),+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,a94a754,runs/tile_signoff.rst
+43,oxb_top,sign-off from a clean checkout (make signoff; recorded),+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,a94a754,runs/top_signoff.rst
+44,oxb_tile,release run (signoff --release) on the build of row 42,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,a94a754,runs/tile_signoff.rst
+45,oxb_top,release run (signoff --release) on the build of row 43,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,a94a754,runs/top_signoff.rst

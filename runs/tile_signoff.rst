@@ -69,3 +69,25 @@ Clean-checkout run (row 34)
 ``e5d0668`` rebuilt the tile and ran the whole command: SIGNOFF PASS, 26
 passed, with the same figures as above (setup +32.2 ps SS, hold +9.4 ps FF,
 utilization 68.09%, drop 0.24%, die 39.636 x 57.510 um, 2,279.5 um2).
+
+Release candidate run: clean checkout of ``a94a754`` (rows 42 and 44)
+----------------------------------------------------------------------
+
+The same clean run as the top's (``runs/top_signoff.rst``):
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with 27
+passed, and ``signoff run -j 8 signoff/oxb_tile.toml --release`` on the same
+build gave::
+
+   PASS  mutants      2 of 2 items passed, 208 s
+           note: survivor 92 (control): rtl/oxb_tile.sv:79: rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of acc_valid_q
+   PASS  rtl          6 of 6 items passed, 223 s
+           note: not a full proof: 452 of 4607 compare points rest on 20000 random cycles (g_channel[0].u_channel.product_q[100], ...
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS oxb_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The figures are unchanged from row 34: setup +32.2 ps SS, hold +9.4 ps FF,
+utilization 68.09%, drop 0.24% (1.7 mV), power 5.01 mW, 9,483 placed cells,
+die 39.636 x 57.510 um (2,279.5 um², goal at most 2,280 um²). Coverage 100%
+of lines and branches, mutants 100% and 95% in control logic. The deck ran
+on the whole tile. The tile has no fault of its own: no serious case of the
+design review lies inside it.

@@ -134,9 +134,91 @@ of wall time. Excerpt of the top's run::
 
 Figures (``runs/signoff.csv``): setup +30.7 ps (func, SS), hold +6.9 ps
 (FF, both modes), shift setup +597.5 ps, static drop 1.47% (10.3 mV), clock
-latency 375.8 ps and skew 51.1 ps at the top's own registers, 0 router and
-deck violations beyond the stock rules, 66,239 placed cells, die
+latency 375.8 ps and skew 51.1 ps at the top's own registers, 0 router
+violations, 0 deck violations beyond the stock rules in the windows that the
+deck ran (see below), 66,239 placed cells, die
 354.078 x 177.120 um (62,714.3 um2). rtl notes that 6 of its 53,407 compare
 points (address generators' ``current_row_base_q`` bits) rest on random runs
 of 20,000 cycles rather than a proof; the check passes with that note. The
-deck ran on the windows it chooses at this die size, as in the runs above.
+deck ran on the sample of windows that the command draws at its default
+seed. This run's note was not copied; the runs whose note was read ran 130 of
+the die's 648 windows, and the other 518 were not run.
+
+Fifth run: hold repair with delay cells and scan order by leaf (row 39)
+-----------------------------------------------------------------------
+
+``signoff run signoff/oxb_top.toml -j 8`` on the build of row 38, in the
+working copy (23 minutes). The bench files were being extended for the
+review's faults at the time, so its bench result is not counted. Excerpt::
+
+   PASS  rtl          7 of 7 items passed, 415 s
+   PASS  slack        36 of 36 items passed, 245 s
+   PASS  drc          3 of 3 items passed, 1383 s
+           note: the deck ran on 130 of the die's 648 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail oxb_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       16 of 18 items passed, 0 s
+           fail cell_area_um2: 10008, recorded as 10621 (within 212)
+           fail power_mw: 63.801, recorded as 127.34 (within 2.55)
+   SIGNOFF FAIL oxb_top (not signed off): 28 passed; failed: levels, record
+
+Setup +21.9 ps and hold +6.6 ps. The worst hold path runs from ``scan_in[1]``
+to ``u_tile_1/scan_in[2]``, whose view asks 51.7 ps of hold. levels failed
+because the tile had not been signed off in that build folder, and with no
+tile run the power of the twelve tiles counted as 0, hence the lower power.
+record failed on the smaller cell area and that power. Both were expected;
+the release run below starts from a clean checkout. The deck ran 130 of 648
+windows; the other 518 were not run.
+
+Release candidate run: clean checkout of ``a94a754`` (rows 43 and 45)
+----------------------------------------------------------------------
+
+On a fresh clone of commit ``a94a754`` with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` rebuilt both levels to GDS,
+wrote the hand-off views, ran the whole command at both levels with the
+figures recorded, and ran the own checks (all pass). Then
+``signoff run -j 8 signoff/oxb_top.toml --release`` ran on the same build.
+A first try with ``--release --record`` together stopped at once, since the
+command records only in a run of its own. Excerpt of the release run::
+
+   PASS  bench        16 of 16 items passed, 267 s
+   PASS  rtl          7 of 7 items passed, 328 s
+           note: not a full proof: 6 of 53407 compare points rest on 20000 random cycles (u_feed.u_addr_gen.current_row_base_q[13], ...
+   PASS  slack        36 of 36 items passed, 255 s
+   PASS  ir           2 of 2 items passed, 819 s
+   PASS  mutants      2 of 2 items passed, 1365 s
+   PASS  drc          3 of 3 items passed, 1394 s
+           note: the deck ran on 130 of the die's 648 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 188 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS oxb_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+============================================ ============================
+Figure                                       Value
+============================================ ============================
+setup slack, func, SS / TT / FF              +21.7 / +131.0 / +173.1 ps
+hold slack, func, SS / TT / FF               +32.7 / +19.9 / +8.7 ps
+setup slack, shift, SS                       +596.0 ps
+clock latency (mean, SS / TT / FF)           381.5 / 293.6 / 243.9 ps
+clock skew (top's registers)                 51.2 ps
+port skew                                    39.8 ps
+clock slew                                   26.5 ps
+static drop, VDD                             1.55% (10.9 mV)
+power (typical, ``test=workload``)           123.9 mW (tiles 60.1 mW)
+router violations                            0
+DRC markers beyond stock rules               0 in the 130 of 648 windows
+                                             that the deck ran
+die, core, cell area                         62,714.3 / 61,571.6 / 10,019 um²
+placed cells (top's own)                     59,145
+goals                                        die_area_um2 62,714.3 (at
+                                             most 62,715), sustained
+                                             98.7% (at least 85%)
+============================================ ============================
+
+The deck ran on 130 of the die's 648 windows, the sample that the command
+draws at its default seed; the other 518 windows were not run. rtl leaves 6
+compare points on random cycles (see the equivalence document). faults put
+each of the thirteen review faults into a copy and saw the named run or
+check fail.
