@@ -178,9 +178,9 @@ chains, are proved.
 The project's own run does prove them. The reference holds
 ``current_row_base_q`` as one 16-bit register word, which is one of the 528
 register words among the top's 7,267 compare points, and ``make equiv`` on
-the top built with the hold changes of runs/runs.csv row 36 (top ``6_place``
+the top of runs/runs.csv row 40, the release layout (top ``6_place``
 against the RTL, 7 s, then ``8_route`` against ``6_place`` register by
-register, 2 s) ended equivalent with the certificate accepted. The synthesis stages, whose adder ladder
+register, 3 s) ended equivalent with the certificate accepted. The synthesis stages, whose adder ladder
 names the partial products, guided the search there. They are hints that the
 checker does not trust, so the result rests on the certificate alone. The two
 checks still differ in what they read: sign-off's check reads the RTL with

@@ -44,3 +44,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 43,oxb_top,sign-off from a clean checkout (make signoff; recorded),+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,a94a754,runs/top_signoff.rst
 44,oxb_tile,release run (signoff --release) on the build of row 42,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,a94a754,runs/tile_signoff.rst
 45,oxb_top,release run (signoff --release) on the build of row 43,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,a94a754,runs/top_signoff.rst
+46,oxb_tile,confirmation: make signoff on a clean checkout of the records commit,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,7ffb727,runs/tile_signoff.rst
+47,oxb_top,confirmation: make signoff on a clean checkout of the records commit,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,7ffb727,runs/top_signoff.rst
+48,oxb_tile,confirmation: release run (signoff --release) on the build of row 46,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,7ffb727,runs/tile_signoff.rst
+49,oxb_top,confirmation: release run (signoff --release) on the build of row 47,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,7ffb727,runs/top_signoff.rst

@@ -91,3 +91,10 @@ die 39.636 x 57.510 um (2,279.5 um², goal at most 2,280 um²). Coverage 100%
 of lines and branches, mutants 100% and 95% in control logic. The deck ran
 on the whole tile. The tile has no fault of its own: no serious case of the
 design review lies inside it.
+
+Confirmation on the records commit (rows 46 and 48)
+----------------------------------------------------
+
+On a fresh clone of commit ``7ffb727``, ``make signoff THREADS=8`` and then
+``signoff run -j 8 signoff/oxb_tile.toml --release`` both gave SIGNOFF PASS
+(28 passed) with the same figures.

@@ -222,3 +222,17 @@ draws at its default seed; the other 518 windows were not run. rtl leaves 6
 compare points on random cycles (see the equivalence document). faults put
 each of the thirteen review faults into a copy and saw the named run or
 check fail.
+
+Confirmation on the records commit (rows 47 and 49)
+----------------------------------------------------
+
+The release candidate's commit was followed by commits of documents and run
+records only, ``runs/signoff.csv`` among them. On a fresh clone of commit
+``7ffb727`` with an empty build folder, ``make signoff THREADS=8`` (not
+recording, so its record check compared with the committed file) took 37
+minutes 20 seconds and ended SIGNOFF PASS at both levels, with the own
+checks passing, and ``signoff run -j 8 signoff/NAME.toml --release`` then
+passed at both levels (top: 31 passed, faults 13 of 13, record 18 of 18,
+drc on 130 of 648 windows). The routed top's DEF is byte-identical to the
+release candidate's, and every recorded figure is the same. The hand-off
+manifest names the commit without local changes.

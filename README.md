@@ -22,16 +22,19 @@ then ended SIGNOFF PASS at both levels (`runs/tile_signoff.rst`,
 `runs/top_signoff.rst`, rows 42 to 45 of `runs/runs.csv`). `signoff/pending`
 lists no open item. Later commits change only documents and run records
 (`doc/`, `runs/`, this README), among them `runs/signoff.csv` as that run
-recorded it.
+recorded it. A fresh clone of the records commit `7ffb727` gave the same
+again: `make signoff THREADS=8` (37 minutes 20 seconds) and
+`signoff run signoff/NAME.toml --release` passed at both levels with the
+same figures and a byte-identical routed top (rows 46 to 49).
 
 **RTL freeze.** The RTL is frozen at commit `e5d0668`. Since then `rtl/` has
 changed once, in commit `b6d0059`: the assertion `take_when_pending` now
 checks the commit request on the cycle that decided the take, after the new
 `test=ring_race` run showed it firing where the copy was correct. Assertions
-are not synthesized, and the netlist is unchanged. The tile measures
-39.636 x 57.510 um (2,279.5 um², 68.09% utilization) and the die
-354.078 x 177.120 um (die_area_um2 62,714.3), both within the locked
-die-area goals.
+are not synthesized, and the top's synthesized netlist is byte for byte
+the one built before the change. The tile measures 39.636 x 57.510 um
+(2,279.5 um², 68.09% utilization) and the die 354.078 x 177.120 um
+(die_area_um2 62,714.3), both within the locked die-area goals.
 
 ## Targets and results
 
@@ -47,7 +50,7 @@ that run.
 | Clock insertion delay, flat over every flop | <= 650 ps | 392.6 ps (slow), 246.7 ps (fast) | checks |
 | Clock skew, flat over every flop | <= 120 ps | 39.3 ps (slow), 24.3 ps (fast) over 33,352 registers | checks |
 | Sustained throughput, dilation-2 and stride-2 3x3 mix | >= 85% (goal `bench_sustained_pct`) | 98.7% (84,672 column-steps in 7,148 cycles) | sign-off bench, run `test=workload` |
-| Read data to operand register | <= 6 cycles | 5 cycles | `make bench`, run `test=latency` |
+| Read data to operand register | <= 6 cycles | 5 register stages (R0 to R4 in the specification's pipeline); not measured on its own. The bench measures read data to the first partial-sum beat: 11 cycles | sign-off bench, run `test=latency` (`FIGURE latency_data_to_psum`) |
 | Grant and replay-mask update | 1 cycle | 1 cycle, loop +27.4 ps in synthesis of the table alone | row 15, `runs/request_table_synthesis.rst` |
 | SLVT share | <= 28% of cells | tile 9.65%, top 2.69%, all levels 7.27% of 172,941 cells | checks |
 | Tile utilization | 68% | 68.09% | tile sign-off, checks |
@@ -140,7 +143,7 @@ channels, outline, Vt), `make reset-check`, `make equiv`, `make scan-sim`,
 `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
 `build/handoff`, `doc/integration.rst`), and `make signoff`, which rebuilds
 both levels from scratch to GDS, writes the hand-off views, runs the
-sign-off command at both levels and then the own checks (about 40 minutes on 8
+sign-off command at both levels and then the own checks (37 minutes on 8
 threads; pass `SIGNOFF_FLAGS=--record` to record the figures). A release then
 runs `signoff run signoff/NAME.toml --release` at both levels. Further
 targets: `make port-check`, `make hold-report` (the top's hold buffers by
