@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/reset_check.mk
+-include scripts/power.mk
 -include tools/equiv.mk
 -include tools/scan_sim.mk
 
@@ -35,6 +36,7 @@ help:
 	@echo "layout:     place-tile place-top route-tile views-tile route-top clock-top images"
 	@echo "hand-off:   handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, in build/handoff)"
 	@echo "checks:     early check-floorplan checks hold-report equiv equiv-fault scan-sim scan-sim-fault"
+	@echo "power:      power-report (power by class, unit, net and bus at both levels, from sign-off's power runs)"
 	@echo "            test (what CI runs)"
 	@echo "            signoff (both levels from scratch to GDS, hand-off views, the sign-off command, checks)"
 

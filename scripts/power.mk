@@ -1,0 +1,28 @@
+# Power breakdown of both levels from sign-off's power runs (make power-report)
+#
+# Sign-off's power check of each level runs on its own into build/signoff/NAME.power, unless
+# POWER_TOP_RUN and POWER_TILE_RUN name other sign-off folders, such as those of a whole run
+# (build/signoff/oxb_top). In a run of the top alone the tiles count only what their Liberty
+# views state, so the top's table there is the top's own cells.
+
+POWER_TOP_RUN ?= $(BUILD)/signoff/oxb_top.power
+POWER_TILE_RUN ?= $(BUILD)/signoff/oxb_tile.power
+POWER_OUT := $(BUILD)/power
+POWER_LEFS := $(foreach lef,$(shell echo 'source flow/platform.tcl; puts $$cell_lefs' | tclsh),--lef $(lef))
+
+$(BUILD)/signoff/oxb_top.power/power/instances.tsv: $(TOP)/final.def $(TILE)/final.def
+	$(SIGNOFF_RUN) signoff/oxb_top.toml --only power --out $(BUILD)/signoff/oxb_top.power
+	@test -f $@
+
+$(BUILD)/signoff/oxb_tile.power/power/instances.tsv: $(TILE)/final.def
+	$(SIGNOFF_RUN) signoff/oxb_tile.toml --only power --out $(BUILD)/signoff/oxb_tile.power
+	@test -f $@
+
+.PHONY: power-report
+power-report: $(POWER_TOP_RUN)/power/instances.tsv $(POWER_TILE_RUN)/power/instances.tsv
+	python3 scripts/power_report.py --signoff $(POWER_TOP_RUN) --def $(TOP)/final.def \
+	    $(POWER_LEFS) --lef $(TILE)/oxb_tile.lef --period-ns $(BENCH_PERIOD) \
+	    --out $(POWER_OUT)/oxb_top.txt --tsv $(POWER_OUT)/oxb_top.tsv
+	python3 scripts/power_report.py --signoff $(POWER_TILE_RUN) --def $(TILE)/final.def \
+	    $(POWER_LEFS) --period-ns $(BENCH_PERIOD) \
+	    --out $(POWER_OUT)/oxb_tile.txt --tsv $(POWER_OUT)/oxb_tile.tsv
