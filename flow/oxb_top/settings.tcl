@@ -39,8 +39,14 @@ foreach block [split [string trim [expr {[info exists ::env(BLOCKS)] ? $::env(BL
 set trunk_cell BUFx16f_ASAP7_75t_L
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set gate_cell ICGx2_ASAP7_75t_L
-set gate_cluster 16
-set gate_span 20.0
+# Each gate copy costs its clock pin (2.3 fF, 4.6 flops' worth) on the tree every cycle, so
+# copies take up to 64 registers within 40 um. At 16 within 20 um the top of release 1.0 had
+# 1,367 copies.
+set gate_cluster 64
+set gate_span 40.0
+# Leaves aim at a 50 ps slew at the registers, where the libraries' pace gave 33 ps and about
+# 400 BUFx12f leaves of 12 sinks. At 60 and 70 ps the top took more hold cells than it saved.
+set cts_leaf_slew 50
 set clock_wire_layer M6
 set cts_max_skew 40
 set tap_tolerance 10
