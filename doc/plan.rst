@@ -300,7 +300,7 @@ west column   68 um wide, full height    read-data and request registers on the
                                          and clock entry in the south-west
 spine         60 um tall, west column to middle switches at the west end, egress
               east column                buses and group repeaters, weight
-                                         pipeline
+                                         register
 tile rows     two rows of six tiles      groups are 2 x 2 blocks of tiles, group 0
                                          the two western tile columns, group 2 the
                                          two eastern ones
@@ -433,8 +433,8 @@ Spine and channels
 ------------------
 
 The spine's height is set by routing, not by cells. Its registers (middle
-switches, group repeaters and part of the weight pipeline, about 3,000
-flops) fill little more than 10% of its area. The busiest cut, just east of
+switches, group repeaters and, in release 1.0, part of the weight pipeline,
+about 3,000 flops) fill little more than 10% of its area. The busiest cut, just east of
 the middle switches, carries the three egress buses, the weights and the
 step controls, about 1,070 signals. Over 40 um, M2, M4 and M6 give about
 2,570 horizontal tracks, so the cut would use about 42% of them; with the

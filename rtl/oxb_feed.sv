@@ -5,7 +5,8 @@
 // Bank data then runs through fixed registers (R0 read data, R1 ingress
 // switches, R2 middle switches, R3 group repeaters) to the tiles in G+7, and
 // each wave's weight beat leaves the staging FIFO when the wave completes and
-// reaches the tiles seven cycles later.
+// reaches the tiles seven cycles later, read from its FIFO entry into one register that
+// drives the weight ports of all twelve tiles.
 
 module oxb_feed
   import oxb_pkg::*;
@@ -151,8 +152,6 @@ module oxb_feed
 
   // weight staging and pipeline
   logic                wave_take;
-  logic                weight_head_valid;
-  logic [WGT_BITS-1:0] weight_head_data;
   logic                beat_load;
   logic [WGT_BITS-1:0] beat_data;
 
@@ -170,20 +169,31 @@ module oxb_feed
     .wave_take(wave_take),
     .wgt_staged(wgt_staged),
     .wgt_pop(wgt_pop),
-    .head_valid(weight_head_valid),
-    .head_data(weight_head_data)
+    .beat_load(beat_load),
+    .beat_data(beat_data)
   );
 
   oxb_weight_pipe u_weight_pipe (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
-    .head_valid(weight_head_valid),
-    .head_data(weight_head_data),
     .wgt_pop(wgt_pop),
-    .beat_load(beat_load),
-    .beat_data(beat_data)
+    .beat_load(beat_load)
   );
+
+  // last weight pipeline stage, one register for the three groups
+  logic                beat_clk;
+  logic [WGT_BITS-1:0] beat_q;
+
+  oxb_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(beat_load),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_q <= beat_data;
+  end
 
   // R0 read data
   logic [BANKS-1:0][WORD_BITS-1:0] read_data;
@@ -254,10 +264,10 @@ module oxb_feed
       .lane_valid(lane_valid),
       .egress(group_egress[g]),
       .beat_load(beat_load),
-      .beat_data(beat_data),
-      .wgt_load(group_wgt_load[g]),
-      .wgt_data(group_wgt_data[g])
+      .wgt_load(group_wgt_load[g])
     );
+
+    assign group_wgt_data[g] = beat_q;
   end
 
 endmodule

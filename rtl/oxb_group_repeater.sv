@@ -1,4 +1,4 @@
-// Egress bus and weight registers placed at one group of tiles
+// Egress bus registers and the weight load mark placed at one group of tiles
 
 module oxb_group_repeater
   import oxb_pkg::*;
@@ -12,9 +12,7 @@ module oxb_group_repeater
   output logic [EGRESS_BITS-1:0]             egress,
 
   input  logic                               beat_load,
-  input  logic [WGT_BITS-1:0]                beat_data,
-  output logic                               wgt_load,
-  output logic [WGT_BITS-1:0]                wgt_data
+  output logic                               wgt_load
 );
 
   // egress lanes
@@ -36,20 +34,7 @@ module oxb_group_repeater
     assign egress[m*WORD_BITS +: WORD_BITS] = word_q;
   end
 
-  // last weight pipeline stage
-  logic weight_clk;
-
-  oxb_clock_gate u_weight_gate (
-    .clk(clk),
-    .enable(beat_load),
-    .test_enable(scan_en),
-    .gated_clk(weight_clk)
-  );
-
-  always_ff @(posedge weight_clk) begin
-    wgt_data <= beat_data;
-  end
-
+  // load mark of the last weight pipeline stage, whose data register the groups share
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wgt_load <= 1'b0;

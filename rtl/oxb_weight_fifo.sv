@@ -1,4 +1,10 @@
-// Weight staging FIFO at the north edge
+// Weight staging FIFO at the north edge, which also keeps each beat until the tiles take it
+//
+// The port and the waves see a FIFO of WGT_FIFO_DEPTH beats. A popped beat stays in its entry
+// until the weight register loads it, WGT_PIPE_STAGES - 1 cycles after the pop, so a beat is
+// written once and read once. Up to its pop a beat is followed by at most WGT_FIFO_DEPTH - 1
+// pushes, and after it by one a cycle, so WGT_FIFO_DEPTH + WGT_PIPE_STAGES - 2 entries written
+// in turn are enough: an entry is written again at the earliest on the edge that reads it.
 
 module oxb_weight_fifo
   import oxb_pkg::*;
@@ -17,15 +23,17 @@ module oxb_weight_fifo
   output logic                     wgt_staged,
   input  logic                     wgt_pop,
 
-  output logic                     head_valid,
-  output logic [WGT_BITS-1:0]      head_data
+  input  logic                     beat_load,
+  output logic [WGT_BITS-1:0]      beat_data
 );
 
   localparam int PTR_BITS = $clog2(WGT_FIFO_DEPTH);
+  localparam int STORE_DEPTH = WGT_FIFO_DEPTH + WGT_PIPE_STAGES - 2;
+  localparam int STORE_BITS = $clog2(STORE_DEPTH);
 
-  logic [WGT_BITS-1:0] entry_q [WGT_FIFO_DEPTH];
-  logic [PTR_BITS-1:0] write_ptr_q;
-  logic [PTR_BITS-1:0] read_ptr_q;
+  logic [WGT_BITS-1:0] entry_q [STORE_DEPTH];
+  logic [STORE_BITS-1:0] write_ptr_q;
+  logic [STORE_BITS-1:0] beat_ptr_q;
   logic [PTR_BITS:0]   count_q;
   logic [PTR_BITS:0]   count_next;
   logic [PTR_BITS:0]   unclaimed_q;
@@ -47,13 +55,13 @@ module oxb_weight_fifo
     end
   end
 
-  for (genvar k = 0; k < WGT_FIFO_DEPTH; k++) begin : g_entry
+  for (genvar k = 0; k < STORE_DEPTH; k++) begin : g_entry
     logic                entry_clk;
     logic [WGT_BITS-1:0] value_q;
 
     oxb_clock_gate u_gate (
       .clk(clk),
-      .enable(push && write_ptr_q == PTR_BITS'(k)),
+      .enable(push && write_ptr_q == STORE_BITS'(k)),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -81,13 +89,17 @@ module oxb_weight_fifo
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
-      read_ptr_q <= '0;
+      beat_ptr_q <= '0;
       count_q <= '0;
       unclaimed_q <= '0;
       staged_q <= 1'b0;
     end else begin
-      write_ptr_q <= write_ptr_q + PTR_BITS'(push);
-      read_ptr_q <= read_ptr_q + PTR_BITS'(wgt_pop);
+      if (push) begin
+        write_ptr_q <= write_ptr_q == STORE_BITS'(STORE_DEPTH - 1) ? '0 : write_ptr_q + 1'b1;
+      end
+      if (beat_load) begin
+        beat_ptr_q <= beat_ptr_q == STORE_BITS'(STORE_DEPTH - 1) ? '0 : beat_ptr_q + 1'b1;
+      end
       count_q <= count_next;
       unclaimed_q <= unclaimed_next;
       staged_q <= wave_take ? staged_taken : staged_kept;
@@ -96,7 +108,40 @@ module oxb_weight_fifo
 
   assign wgt_ready = ready_q;
   assign wgt_staged = staged_q;
-  assign head_valid = count_q != '0;
-  assign head_data = entry_q[read_ptr_q];
+  // The pointer's codes above the last entry read zero rather than an open value.
+  always_comb begin
+    beat_data = '0;
+    for (int k = 0; k < STORE_DEPTH; k++) begin
+      if (beat_ptr_q == STORE_BITS'(k)) begin
+        beat_data = entry_q[k];
+      end
+    end
+  end
+
+  // No entry is written again before the weight register has loaded its beat: a live bit for each
+  // entry, set by the write and cleared by the load, may be set again only on that load's edge.
+  // The live bits are for simulation alone, and synthesis leaves them out.
+`ifndef SYNTHESIS
+  logic [STORE_DEPTH-1:0] live_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_q <= '0;
+    end else begin
+      for (int k = 0; k < STORE_DEPTH; k++) begin
+        if (push && write_ptr_q == STORE_BITS'(k)) begin
+          live_q[k] <= 1'b1;
+        end else if (beat_load && beat_ptr_q == STORE_BITS'(k)) begin
+          live_q[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  store_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> !live_q[write_ptr_q] || (beat_load && beat_ptr_q == write_ptr_q));
+  beat_from_live_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    beat_load |-> live_q[beat_ptr_q]);
+`endif
 
 endmodule

@@ -55,9 +55,9 @@ G+8   operand register holds the word
 
 A wave completes in the cycle ``L`` of its last grant (or in its load cycle
 when no column needs a bank). Its step reaches the tiles in cycle ``L+8``.
-Its weight beat is popped from the staging FIFO in cycle ``L`` and passes
-``WGT_PIPE_STAGES`` = 7 registers, so ``wgt_load`` is high at the tiles in
-cycle ``L+7``. Padding and unused columns get ``opnd_load`` with
+Its weight beat is popped from the staging FIFO in cycle ``L`` and reaches
+the tiles ``WGT_PIPE_STAGES`` = 7 cycles later, so ``wgt_load`` is high at
+the tiles in cycle ``L+7``. Padding and unused columns get ``opnd_load`` with
 ``opnd_zero`` in a cycle between the wave's load cycle plus 7 and ``L+7``.
 A wave's load cycle is its first cycle in the request table, which is the
 cycle after the previous wave's ``L``. Timing padding from the cycle in which
@@ -68,7 +68,7 @@ Tile ports
 ----------
 
 Every tile input is driven straight from a register in the top. Tile ``c``
-belongs to group ``c / 4``.
+belongs to group ``c / 4``. All twelve tiles share one weight data register.
 
 ================= ===== ============ ==============================================
 Port              Dir   Width        Meaning

@@ -197,7 +197,8 @@ G+7   ``group_egress``, ``tile_opnd_load``, ``tile_opnd_zero`` and
 The route stage delivers the tile controls in G+6, one register short of the
 tiles. The repeaters hold that last register so that the controls of group
 ``g`` are placed with its egress bus. Each repeater (``g_group[g].u_repeater``)
-also holds the last weight register of its group.
+also holds the ``wgt_load`` register of its group, while the weight data
+comes from one register for all groups.
 
 Weight path
 -----------
@@ -213,23 +214,39 @@ unclaimed. The pop of the cycle removes a claimed beat, so ``wgt_staged``
 already allows for it and ``oxb_wave`` may load the next wave in the cycle
 the current one completes.
 
-A pop in cycle ``L`` starts the beat down ``WGT_PIPE_STAGES`` = 7 registers.
+A pop in cycle ``L`` sends the beat to the tiles ``WGT_PIPE_STAGES`` = 7
+cycles later, but the beat itself stays in the FIFO entry it was written to.
+Only a load mark runs down a six-bit shift register, and in ``L+6`` the
+FIFO's beat pointer selects that entry into the weight register, one for
+all three groups, which drives the ``wgt_data`` ports of all twelve tiles.
 
 ======= ========================================================
 Cycle   Weight path
 ======= ========================================================
-L       ``wgt_pop``, the head beat is copied into stage 1
-L+1     stage 1 holds the beat, its load bit is set
-L+2     stage 2
-...     stages 3 to 5 along the spine
-L+6     stage 6, the last shared stage
-L+7     ``group_wgt_load`` and ``group_wgt_data`` from each repeater
+L       ``wgt_pop``, the beat stays in its entry, load mark 1 set
+L+1     load mark 2
+...     load marks 3 to 5
+L+6     load mark 6: the entry at the beat pointer is loaded into the
+        weight register, and the pointer moves on
+L+7     ``group_wgt_load`` from each repeater, ``group_wgt_data`` from
+        the weight register
 ======= ========================================================
 
-Stage 1 copies the FIFO head whenever the FIFO is not empty, rather than on
-the pop. The pop, which comes late from the grant loop, then only sets a load
-bit and moves the read pointer. Stages 2 to 7 load on the load bit of the
-stage before.
+The entries therefore stay live for six cycles after the pop. The FIFO has
+``WGT_FIFO_DEPTH + WGT_PIPE_STAGES - 2`` = 9 entries, written in turn, while
+its count, ``wgt_ready`` and ``wgt_staged`` still work on 4 beats. After a
+beat is written at most three more are pushed until it is popped, since it
+still counts, and at most one a cycle after that, so its entry is written
+again at the earliest on the edge on which the weight register loads it.
+The assertion ``store_no_overwrite`` checks this in every bench run, and it
+fires with 8 entries.
+
+Release 1.0 moved each beat through six 256-bit registers along the spine
+and into a weight register in each of the three group repeaters. All of
+them loaded on nearly every cycle of the workload, which cost the top about
+6 mW. Now one entry is written and one register loads for each beat. The
+pop, which comes late from the grant loop, still only sets a load mark and
+counts down the FIFO.
 
 Registers
 ---------
@@ -252,10 +269,9 @@ middle switches (R2)             12 x 64  per output, ``middle_valid``
 group repeaters (R3)             3 x 256  per lane, when its middle output
                                           loaded in the cycle before
 tile controls                    48       every cycle
-weight FIFO                      4 x 256  on push
-weight pipeline, stages 1 to 6   6 x 256  stage 1 while the FIFO holds a
-                                          beat, the others on their load bit
-weight stage 7                   3 x 256  on the load bit of stage 6
+weight FIFO                      9 x 256  one entry on each push
+weight load marks                6        every cycle
+weight register                  256      on load mark 6
 ================================ ======== ===================================
 
 Every bank with a load condition is clocked through ``oxb_clock_gate`` with
