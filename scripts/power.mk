@@ -5,24 +5,25 @@
 # (build/signoff/oxb_top). In a run of the top alone the tiles count only what their Liberty
 # views state, so the top's table there is the top's own cells.
 
+BUILD ?= build
 POWER_TOP_RUN ?= $(BUILD)/signoff/oxb_top.power
 POWER_TILE_RUN ?= $(BUILD)/signoff/oxb_tile.power
 POWER_OUT := $(BUILD)/power
 POWER_LEFS := $(foreach lef,$(shell echo 'source flow/platform.tcl; puts $$cell_lefs' | tclsh),--lef $(lef))
 
-$(BUILD)/signoff/oxb_top.power/power/instances.tsv: $(TOP)/final.def $(TILE)/final.def
+$(BUILD)/signoff/oxb_top.power/power/instances.tsv: $(BUILD)/oxb_top/final.def $(BUILD)/oxb_tile/final.def
 	$(SIGNOFF_RUN) signoff/oxb_top.toml --only power --out $(BUILD)/signoff/oxb_top.power
 	@test -f $@
 
-$(BUILD)/signoff/oxb_tile.power/power/instances.tsv: $(TILE)/final.def
+$(BUILD)/signoff/oxb_tile.power/power/instances.tsv: $(BUILD)/oxb_tile/final.def
 	$(SIGNOFF_RUN) signoff/oxb_tile.toml --only power --out $(BUILD)/signoff/oxb_tile.power
 	@test -f $@
 
 .PHONY: power-report
 power-report: $(POWER_TOP_RUN)/power/instances.tsv $(POWER_TILE_RUN)/power/instances.tsv
-	python3 scripts/power_report.py --signoff $(POWER_TOP_RUN) --def $(TOP)/final.def \
-	    $(POWER_LEFS) --lef $(TILE)/oxb_tile.lef --period-ns $(BENCH_PERIOD) \
+	python3 scripts/power_report.py --signoff $(POWER_TOP_RUN) --def $(BUILD)/oxb_top/final.def \
+	    $(POWER_LEFS) --lef $(BUILD)/oxb_tile/oxb_tile.lef --period-ns $(BENCH_PERIOD) \
 	    --out $(POWER_OUT)/oxb_top.txt --tsv $(POWER_OUT)/oxb_top.tsv
-	python3 scripts/power_report.py --signoff $(POWER_TILE_RUN) --def $(TILE)/final.def \
+	python3 scripts/power_report.py --signoff $(POWER_TILE_RUN) --def $(BUILD)/oxb_tile/final.def \
 	    $(POWER_LEFS) --period-ns $(BENCH_PERIOD) \
 	    --out $(POWER_OUT)/oxb_tile.txt --tsv $(POWER_OUT)/oxb_tile.tsv

@@ -84,6 +84,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the top's own flops join the tile chains after global placement"
 
+# Release 1.1: the block's power on the workload, the twelve tiles by their own runs included
+[[goal]]
+figure = "power_mw"
+max = 114.0
+
 # Faults of the design review, one for each serious case
 
 # Row 1, windows kept inside one output row
