@@ -140,19 +140,19 @@ foreach iterm $sinks {
 # them, with the same enables. A gate is then a leaf of its tap's tree like a leaf buffer, and
 # gated registers are balanced with the rest. One gate of the weight pipeline spans the whole
 # spine, and a tree behind it needed five more levels than its neighbours.
-proc clusters {members} {
-    global gate_cluster gate_span dbu
+proc clusters {members limit span} {
+    global dbu
     set xs [lmap member $members { lindex $member 0 }]
     set ys [lmap member $members { lindex $member 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $members] == 1 || ([llength $members] <= $gate_cluster && $width + $height <= $gate_span * $dbu)} {
+    if {[llength $members] == 1 || ([llength $members] <= $limit && $width + $height <= $span * $dbu)} {
         return [list $members]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $members]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [clusters [lrange $sorted 0 $half-1]] [clusters [lrange $sorted $half end]]]
+    return [concat [clusters [lrange $sorted 0 $half-1] $limit $span] [clusters [lrange $sorted $half end] $limit $span]]
 }
 
 set gate_master [$db findMaster $gate_cell]
@@ -175,8 +175,19 @@ foreach gate $gates {
         lappend members [list $x $y $iterm]
     }
     $gate swapMaster $gate_master
+
+    # Registers behind input ports keep small copies: their hold counts from the mean arrival,
+    # and a copy that drives 64 registers over 40 um clocks them later than the rest.
+    set limit $gate_cluster
+    set span $gate_span
+    foreach pattern $port_gate_patterns {
+        if {[string match $pattern [string map {\\ {}} [$gate getName]]]} {
+            set limit $port_gate_cluster
+            set span $port_gate_span
+        }
+    }
     set index 0
-    foreach cluster [clusters $members] {
+    foreach cluster [clusters $members $limit $span] {
         if {$index == 0} {
             set cell $gate
             set net $gated

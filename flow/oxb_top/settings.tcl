@@ -44,6 +44,9 @@ set gate_cell ICGx2_ASAP7_75t_L
 # 1,367 copies.
 set gate_cluster 64
 set gate_span 40.0
+set port_gate_patterns {u_feed.u_read_data.* u_feed.u_weight_fifo.* u_feed.u_desc_queue.*}
+set port_gate_cluster 16
+set port_gate_span 20.0
 # Leaves aim at a 50 ps slew at the registers, where the libraries' pace gave 33 ps and about
 # 400 BUFx12f leaves of 12 sinks. At 60 and 70 ps the top took more hold cells than it saved.
 set cts_leaf_slew 50
