@@ -16,7 +16,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch $rail_strap_pitch -offset 2.16
 # M8 straps stay narrower than 0.64 um, the widest M6 that the rules allow, since every stack
 # from M5 lands an M6 pad as tall as the M8 strap it reaches.
-add_pdn_stripe -grid top -layer M8 -width $mesh_m8_width -pitch $mesh_pitch -offset 4.32
+# VSS and VDD straps run in close pairs, placed so that one pair lies just inside each edge of
+# the spine. Interleaved at half the pitch, the spine's top rows sat 9 um from the nearest VDD
+# strap, and their drop reached 2.03%.
+add_pdn_stripe -grid top -layer M8 -width $mesh_m8_width -pitch $mesh_pitch -offset $mesh_m8_offset \
+    -spacing $mesh_m8_spacing
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 4.32
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -16,6 +16,9 @@ set pin_layers_horizontal {M4 M6}
 set rail_strap_pitch 5.4
 set mesh_width 1.6
 set mesh_m8_width 0.576
+# first strap of each pair at 5.9 + 10.8k um: pairs at 59.9 and 113.9 um in the spine
+set mesh_m8_offset 4.82
+set mesh_m8_spacing 1.0
 set mesh_pitch 10.8
 set stack_cut_pitch 0.078
 
@@ -40,13 +43,16 @@ set trunk_cell BUFx16f_ASAP7_75t_L
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set gate_cell ICGx2_ASAP7_75t_L
 # Each gate copy costs its clock pin (2.3 fF, 4.6 flops' worth) on the tree every cycle, so
-# copies take up to 64 registers within 40 um. At 16 within 20 um the top of release 1.0 had
-# 1,367 copies.
-set gate_cluster 64
-set gate_span 40.0
+# copies take up to 40 registers within 32 um. At 16 within 20 um the top of release 1.0 had
+# 1,367 copies. At 64 within 40 um the copies' own nets slewed to 82 ps at the typical corner,
+# over the 60 ps that sign-off allows at a register's clock pin.
+set gate_cluster 40
+set gate_span 32.0
 set port_gate_patterns {u_feed.u_read_data.* u_feed.u_weight_fifo.* u_feed.u_desc_queue.*}
 set port_gate_cluster 16
 set port_gate_span 20.0
+# The collector's entry registers load in about 3% of cycles.
+set tree_gate_patterns {u_collector.g_entry*}
 # Leaves aim at a 50 ps slew at the registers, where the libraries' pace gave 33 ps and about
 # 400 BUFx12f leaves of 12 sinks. At 60 and 70 ps the top took more hold cells than it saved.
 set cts_leaf_slew 50
