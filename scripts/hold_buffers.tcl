@@ -29,7 +29,8 @@ proc chain_start {net} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return [list none [$net getName]] }
         set inst [$driver getInst]
-        if {[is_hold $inst] || [regexp {^input[0-9]+$} [$inst getName]]} {
+        # Hold, port and repair buffers and inverters pass the start on.
+        if {[is_hold $inst] || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             set net [lindex [buffer_nets $inst] 0]
             continue
         }
@@ -97,7 +98,9 @@ foreach inst [$block getInsts] {
         set class "output ports"
     } else {
         set load [lindex $loads 0]
-        set detail [module_of [lindex $load 1]]
+        set from [module_of [lindex [split $start /] 0]]
+        set to [module_of [lindex $load 1]]
+        set detail "from [expr {$from eq "" ? "top-level logic" : $from}] to [expr {$to eq "" ? "top-level logic" : $to}]"
     }
     dict incr classes $class
     dict incr details "$class\t$detail"
