@@ -166,18 +166,8 @@ foreach tap_net $tap_nets {
     }
 }
 set copies 0
-set tree_gates {}
 foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
-
-    # Gates whose registers are seldom clocked keep one cell and get a tree behind them, which
-    # switches only when they are enabled.
-    set plain [string map {\\ {}} [$gate getName]]
-    if {[lsearch -exact [lmap pattern $tree_gate_patterns { string match $pattern $plain }] 1] >= 0} {
-        $gate swapMaster $gate_master
-        lappend tree_gates $gated
-        continue
-    }
     set members {}
     foreach iterm [$gated getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -246,10 +236,10 @@ foreach net [concat [list $port_net] $trunk_nets] {
 set_dont_touch [get_cells clk_trunk_*]
 set_dont_touch [lmap net $trunk_nets { if {$net in $tap_nets} continue; $net getName }]
 
-# Nets that get a tree: the taps, the nets behind the gates that were not copied, and the ring
-# clock with the nets behind its gates. Copies of core clock gates drive their clusters directly.
+# Nets that get a tree: the taps, and the ring clock with the nets behind its gates. Core clock
+# gates drive their clusters directly.
 set ring_net [[$block findBTerm ring_clk] getNet]
-set tree_nets [concat $tap_nets [list $ring_net] $tree_gates]
+set tree_nets [concat $tap_nets [list $ring_net]]
 foreach iterm [$ring_net getITerms] {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[$inst getMaster] getName]]} {

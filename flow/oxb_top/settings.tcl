@@ -51,8 +51,6 @@ set gate_span 32.0
 set port_gate_patterns {u_feed.u_read_data.* u_feed.u_weight_fifo.* u_feed.u_desc_queue.*}
 set port_gate_cluster 16
 set port_gate_span 20.0
-# The collector's entry registers load in about 3% of cycles.
-set tree_gate_patterns {u_collector.g_entry*}
 # Leaves aim at a 50 ps slew at the registers, where the libraries' pace gave 33 ps and about
 # 400 BUFx12f leaves of 12 sinks. At 60 and 70 ps the top took more hold cells than it saved.
 set cts_leaf_slew 50
