@@ -128,6 +128,16 @@ with the RTL failed on registers that have no partner of that name. Against
 the placed netlist, with registers paired by name and gate copies allowed,
 the proof takes 2 s. Hence the top's base stays at ``6_place``.
 
+In release 1.1 the copies cluster up to 40 registers, and the repair buffers
+the enables of some copies. The same job then found 274 copies without a
+partner and gave no answer (exit 2). The top's layout job now also reads
+each library clock gate as the enable it stands for, which proves the routed
+top against its placement register by register in 4 s. It still finds one
+gate of the routed netlist made OR2 (exit 1). The entry read of the weight
+FIFO had left the RTL check without an answer too (590 s, exit 2): an index
+past the last of the nine entries gave an open value in the reference. The
+RTL now reads zero there, and the check proves the placed top in 7 s.
+
 Bad inputs
 ==========
 

@@ -237,7 +237,9 @@ Top power grid
 
 The top's own rows get M1 and M2 rails and 0.12 um M5 straps every 5.4 um. A
 mesh covers the die every 10.8 um on M8 (east-west, 0.576 um) and M9
-(north-south, 1.6 um), with M9 as the supply pins. The mesh reaches the rails
+(north-south, 1.6 um), with M9 as the supply pins. On M8 the VSS and VDD
+straps run in pairs 1 um apart, and one pair lies just inside each edge of
+the spine (first straps at 59.9 and 113.9 um). The mesh reaches the rails
 through stacks from M8 to M5, and each tile's M5 straps through a macro grid
 with stacks from M8. The M8 to M9 cuts stand 0.114 um apart, and the cuts of
 the stacks from M5 to M8 0.078 um apart, which the ASAP7 rules need (left to
@@ -253,6 +255,11 @@ VDD under 2% and left VSS at 2.16%. Halving the M5 pitch as well gave 1.1%,
 and with the narrower M8 straps the final layout drops 1.44% on VDD and
 1.41% on VSS (10.1 mV of the 0.7 V that sign-off assumes at the typical
 corner).
+
+The first layouts of release 1.1 still had the two nets' M8 straps
+alternate at half the pitch. The spine's top rows then sat 9 um from the
+nearest VDD strap and dropped 2.04%, at a row of repair buffers under tile 0
+(row 60). With the pairs the top's drop was 1.12% (row 63).
 
 Top clock tree
 --------------
@@ -281,10 +288,18 @@ Two things are needed on top of that. First, clock gates. A gate of the
 weight pipeline clocks 256 registers spread along the whole spine, and the
 builder, which builds each listed net on its own, put five levels behind it
 and left its registers 200 ps after their neighbours. Each gate is therefore
-copied, with the same enables, once for every cluster of at most 16 of its
-registers within 20 um, and each copy stands among its registers and hangs
-on the nearest tap like a leaf buffer. The 162 gates of the core clock become
-1,345, and they drive their clusters directly. Second, the taps. The builder
+copied, with the same enables, once for every cluster of its registers, and
+each copy stands among its registers and hangs on the nearest tap like a
+leaf buffer. Each copy's clock pin weighs as much as four or five flops on
+the tree and switches every cycle, so release 1.1 takes clusters of up to 40
+registers within 32 um, against 16 within 20 um in release 1.0 (1,345
+copies). Larger clusters left the copies' own nets too slow for sign-off's
+60 ps at the typical corner. The gates of the registers behind input ports
+(read data, weight FIFO, descriptor queue) keep clusters of 16 within 20 um,
+since their hold counts from the mean arrival and a large copy clocks its
+registers late. The leaves aim at a 50 ps slew at the
+registers instead of the libraries' 33 ps, which halved the large leaf
+buffers. Second, the taps. The builder
 balances each tap's tree but not the taps against each other, and right after
 the tree their mean arrivals spread over 40 to 100 ps, depending on the
 placement (329 to 365 ps in the final run, the west and east taps early). The

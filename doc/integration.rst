@@ -10,7 +10,7 @@ M1 to M7, and the power mesh takes M8 and M9, with the supply pins ``VDD``
 and ``VSS`` on M9. What the ports do, cycle by cycle, is in the interface
 specification. This note gives what chip integration needs on top of it.
 
-The figures below come from the release run (runs.csv rows 42 to 45): pin
+The figures below come from the release 1.1 run (runs.csv rows 72 to 75): pin
 stretches from ``scripts/pin_table.py`` on the top's ``final.def``, clock
 arrivals from ``make checks``, power and drop from the sign-off command. The
 pins have not moved since the floorplan of commit ``e5d0668``.
@@ -91,22 +91,22 @@ Measured on the routed top of the release run (``make checks``):
 Interface        Clock    Registers   Slow (ps)         Fast (ps)
                                       mean (range)      mean (range)
 ================ ======== =========== ================= =================
-``bank_rdata``   clk      1,024       380.1 (377.0 to   242.9 (239.7 to
-                                      383.3)            245.4)
-``bank_req_*``   clk      144         378.2 (373.7 to   239.6 (236.2 to
-                                      383.5)            243.8)
-``wgt_*``,       clk      1,123       376.4 (371.7 to   240.0 (236.8 to
-``desc_*`` in                         380.0)            243.0)
-``wgt_ready``,   clk      2           375.3             238.7
+``bank_rdata``   clk      1,024       355.4 (351.2 to   225.3 (221.2 to
+                                      361.7)            230.3)
+``bank_req_*``   clk      144         353.9 (351.1 to   222.2 (219.5 to
+                                      363.6)            228.0)
+``wgt_*``,       clk      2,405       357.6 (350.2 to   226.5 (220.6 to
+``desc_*`` in                         363.5)            230.5)
+``wgt_ready``,   clk      2           361.1             227.7
 ``desc_ready``
-``psum_ready``   clk      23          369.6 (365.9 to   233.3 (231.1 to
-                                      376.9)            237.3)
-``psum_*`` out   clk      259         373.6 (366.7 to   237.6 (231.4 to
-                                      382.5)            242.4)
-ring in          ring_clk 24          88.8 (58.2 to     51.6 (34.2 to
-                                      104.2)            60.4)
-ring out         ring_clk 10          95.6 (58.7 to     55.5 (34.7 to
-                                      105.0)            60.8)
+``psum_ready``   clk      23          351.8 (350.7 to   221.7 (221.1 to
+                                      354.6)            222.6)
+``psum_*`` out   clk      259         352.4 (342.4 to   223.5 (215.4 to
+                                      357.3)            228.2)
+ring in          ring_clk 24          70.5 (40.4 to     40.1 (23.0 to
+                                      85.8)             48.7)
+ring out         ring_clk 10          77.5 (40.5 to     43.9 (23.2 to
+                                      86.9)             49.2)
 ================ ======== =========== ================= =================
 
 Clock pins
@@ -118,21 +118,21 @@ from the clock pin, on the routed netlists and parasitics of both levels.
 ============ ====================== ===================== =====================
 Clock pin    Registers              Slow corner           Fast corner
 ============ ====================== ===================== =====================
-``clk``      33,352 (top and tiles) insertion 392.6 ps,   insertion 246.7 ps,
-                                    skew 39.3 ps          skew 24.3 ps
-``ring_clk`` 120                    insertion 110.1 ps,   insertion 62.6 ps,
-                                    skew 51.9 ps          skew 28.5 ps
+``clk``      32,588 (top and tiles) insertion 372.1 ps,   insertion 233.6 ps,
+                                    skew 40.9 ps          skew 26.0 ps
+``ring_clk`` 120                    insertion 106.1 ps,   insertion 59.2 ps,
+                                    skew 65.7 ps          skew 36.2 ps
 ============ ====================== ===================== =====================
 
 
-At the slow corner the top's own ``clk`` registers arrive from 364.7 to
-392.6 ps (mean 376.2 ps), and each tile's over about 10 ps, from 370.3 to
-379.7 ps in ``u_tile_0`` down to 353.3 to 362.6 ps in ``u_tile_11``. Insertion is the latest arrival and skew
+At the slow corner the top's own ``clk`` registers arrive from 342.4 to
+372.1 ps (mean 355.0 ps), and each tile's over about 10 ps, from 357.8 to
+367.1 ps in ``u_tile_0`` to 331.3 to 340.6 ps in ``u_tile_4``. Insertion is the latest arrival and skew
 the spread over all registers of the clock, limits 650 ps and 120 ps. Both
 clock pins take a ``BUFx2_ASAP7_75t_L`` as driver in the block's timing.
 
 Note that the input registers of the weights and descriptors include the
-weight FIFO's four entries, which the ports write directly.
+weight FIFO's nine entries, which the ports write directly.
 
 Reset and bring-up
 ==================
@@ -194,7 +194,8 @@ Layer            Direction  Supply in the block
 ================ ========== ===================================================
 M1, M2           rails      followpins, 18 nm
 M5               vertical   straps of 0.12 um every 5.4 um over the top's cells
-M8               horizontal straps of 0.576 um every 10.8 um, VDD and VSS
+M8               horizontal straps of 0.576 um every 10.8 um, VSS and VDD in
+                            pairs 1 um apart
 M9               vertical   straps of 1.6 um every 10.8 um per net, the pins
 ================ ========== ===================================================
 
@@ -218,17 +219,18 @@ mix, 5.57 us of simulated time at a sustained throughput of 98.7%):
 ======================== ===========
 Part                     Power
 ======================== ===========
-top's own cells          63.8 mW (clock network 13.4 mW)
-twelve tiles             60.1 mW (5.01 mW each, from the tile's own run)
-whole block              123.9 mW
+top's own cells          53.64 mW (63.8 mW in release 1.0)
+twelve tiles             60.13 mW (5.01 mW each, from the tile's own run)
+whole block              113.76 mW (goal at most 114 mW; 123.9 in 1.0)
 ======================== ===========
 
-That is 690 nJ for the workload. Leakage is 0.14 mW of it.
+``runs/top_power.rst`` gives the top's power by class and unit before and
+after each step of release 1.1.
 
 The static drop is judged against a 3% budget for the supply, split as 2%
-for the top and 1% for the tile. The top measured 1.55% (10.9 mV), with
+for the top and 1% for the tile. The top measured 1.12% (7.9 mV), with
 ideal supplies at every M9 pin shape, and each tile 0.24% (1.7 mV) from its
-M5 pins, so the block uses 1.79% of the 3%. The chip's grid and bumps come
+M5 pins, so the block uses 1.36% of the 3%. The chip's grid and bumps come
 on top of that.
 
 What was not checked
@@ -272,13 +274,41 @@ Liberty         ``LEVEL_{slow,typical,fast}.lib``                one corner a se
 netlist         ``LEVEL.v``                                      the final stage
 SPEF            ``LEVEL_{slow,typical,fast}.spef``               extraction of the routed
                                                                  level
-SDC             ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``          committed constraints
+SDC             ``LEVEL.{func,shift}.{slow,typical,fast}.sdc``   committed constraints with
+                                                                 the clock arrival resolved
 pin order       ``pin_order.txt`` (tile only)                    committed
 =============== ================================================ ===========================
 
-The SDC files source sign-off's helper for the mean clock arrival, so a
-consumer outside this project needs that file or must replace each
-``at_mean_arrival`` with ``-clock`` and the arrival above.
+The committed SDC files give each port budget against the mean clock
+arrival at the level's registers, which sign-off's helper measures on the
+built tree (``at_mean_arrival``). The hand-off SDC files stand alone: for
+each mode and corner, ``flow/handoff_sdc.tcl`` measures that arrival on the
+routed layout and writes it as a virtual clock (``clk_ports``,
+``ring_clk_ports``) with that source latency, early and late apart by the
+derates at the register nearest the mean, and the clock's uncertainty. The
+exceptions that name a clock name its virtual clock too, and a comment
+gives the figure, the corner, the commit and the make command. Each file is
+read back in a fresh timing session with only its Liberty, netlist and SPEF
+(``flow/handoff_readback.tcl``), and any message fails ``make handoff``.
+
+On release 1.0's layout (row 50), input paths timed within 0.1 ps of the
+helper's, but for the top's hold at the slow corner (4.4 ps less), and
+output paths lost 3 to 17 ps against it. With the helper the capture
+register shares clock tree with the launching one and the timer credits
+that common path, which no virtual clock can get, so the hand-off files are
+the more conservative. The arrivals below are those of the release run.
+
+========= ========== ===================== ===================== =====================
+Level     Clock      Slow (ps)             Typical (ps)          Fast (ps)
+                     mean (early, late)    mean (early, late)    mean (early, late)
+========= ========== ===================== ===================== =====================
+tile      clk        133.8 (121.5, 146.1)  98.7 (89.9, 107.4)    78.7 (71.7, 85.7)
+top       clk        355.1 (326.7, 383.4)  271.3 (249.8, 292.8)  224.2 (208.5, 240.0)
+top       ring_clk   88.3 (79.7, 97.0)     63.8 (57.8, 69.7)     49.7 (45.4, 54.1)
+========= ========== ===================== ===================== =====================
+
+All twelve files (two levels, two modes, three corners) read back alone in
+the release run.
 
 Tile pin order
 ==============

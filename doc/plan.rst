@@ -34,9 +34,9 @@ array and the drain scale with it (``8 x OC`` MACs, ``64 x OC`` weight bits
 per tap, ``32 x OC`` drain bits), and both 256-bit ports keep their width.
 ``OC`` is fixed once, after the first synthesis, to bring the placed total
 nearest the planned size. The first plan estimated about 330,000 cells. The
-design as built sets the plan at about 173,000 placed cells: twelve tiles of
-about 9,500 and the top's own about 59,000, of which about 3,800 are hold
-delay cells (Tile and die size).
+design as built sets the plan at about 171,000 placed cells in release 1.1:
+twelve tiles of about 9,500 and the top's own about 57,600, of which about
+4,900 are hold cells (Tile and die size).
 
 A small example
 ---------------

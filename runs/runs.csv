@@ -1,50 +1,76 @@
-run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_overflow,drc,cell_area_um2,cells,slvt_pct,commit,record
-1,oxb_tile,synthesis OC=4,-33.1 (estimate),-467.1 (estimate),,,,,1178.4,7832,10.4,5755f58 + work,runs/tile_synthesis.rst
-2,oxb_tile,synthesis OC=3,+3 (estimate),,,,,,907.1,5972,,5755f58 + work,runs/tile_synthesis.rst
-3,oxb_tile,synthesis OC=2,+2 (estimate),,,,,,626.2,4210,,5755f58 + work,runs/tile_synthesis.rst
-4,oxb_tile,placement,+28.0,0.0,+24.6,0.099,not run,not run,1366.0,8651,31.3,5755f58 + work,runs/tile_placement.rst
-5,oxb_tile,placement,+40.7,0.0,+29.3,0.099,not run,not run,1394.0,8968,9.8,5755f58 + work,runs/tile_placement.rst
-6,oxb_tile,placement,+35.8,0.0,+29.1,0.099,not run,not run,1397.1,8963,9.6,5755f58 + work,runs/tile_placement.rst
-7,oxb_tile,placement,+27.5,0.0,+25.8,0.099,not run,not run,1381.6,8728,8.0,18c9ba1 + work,runs/tile_placement.rst
-8,oxb_request_table,synthesis alone,+33.4 (estimate),0.0,,,,,402.1,2748,,18c9ba1 + work,runs/top_synthesis.rst
-9,oxb_top,synthesis OC=4,-103.1 (estimate),-17906.2 (estimate),,,,,6970.0,39735,,18c9ba1 + work,runs/top_synthesis.rst
-10,oxb_top,placement,-32.8,-211.3,+10.9,,not run,not run,11407.6,75581,0.4,18c9ba1 + work,runs/top_placement.rst
-11,oxb_top,placement,+23.1,0.0,+10.9,,not run,not run,11337.9,75217,0.5,18c9ba1 + work,runs/top_placement.rst
-12,oxb_top,placement,+26.8,0.0,+11.1,0.097,not run,not run,11366.2,75322,0.7,18c9ba1 + work,runs/top_placement.rst
-13,oxb_top,synthesis OC=4,-88.3 (estimate),-13282.0 (estimate),,,,,6937.4,39748,,55460cf + work,runs/top_synthesis.rst
-14,oxb_top,placement,+23.7,0.0,+11.2,0.096,not run,not run,11402.1,75772,0.6,55460cf + work,runs/top_placement.rst
-15,oxb_request_table,synthesis alone,+27.4 (estimate),0.0,,,,,401.7,2742,,55460cf + work,runs/top_synthesis.rst
-16,oxb_tile,detailed route (M3 pins 24 nm),,,,,0,660,,,,42324e8 + work,runs/tile_route.rst
-17,oxb_tile,detailed route (area_growth 1.23),+24.3,0.0,+9.3 (fast),,0,0,1465.8,9359,7.6,42324e8 + work,runs/tile_route.rst
-18,oxb_tile,detailed route (area_growth 1.243),+26.5,0.0,+9.8 (fast),0.098,0,0,1467.3,9483,9.6,42324e8 + work,runs/tile_route.rst
-19,oxb_tile,sign-off on the routed tile,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,42324e8 + work,runs/tile_signoff.rst
-20,oxb_top,clock tree (gates as synthesized),-9.0,,-59.4 (fast),0.096,not run,not run,,,,42324e8 + work,runs/top_route.rst
-21,oxb_top,clock tree (gates at the leaves),+10.6,0.0,+9.9 (fast),0.096,not run,not run,10575.4,67062,1.8,42324e8 + work,runs/top_route.rst
-22,oxb_top,global route (spine 40 um),,,,0.096,2.8x peak (stopped),not run,,,,42324e8 + work,runs/top_route.rst
-23,oxb_top,global route (collector entries at tiles),,,,,2.4x peak (stopped),not run,,,,42324e8 + work,runs/top_route.rst
-24,oxb_top,global route (spine 50 um),+5.4,0.0,+10.0 (fast),0.096,overflow after repair (stopped),not run,11857.4,75293,2.8,42324e8 + work,runs/top_route.rst
-25,oxb_top,global route (spine 60 um),+25.7,0.0,+10.0 (fast),0.096,overflow after repair (stopped),not run,12263.3,78958,2.4,42324e8 + work,runs/top_route.rst
-26,oxb_top,global route (spine 60 um; west 68 um; routed again after repair),-23.8 (global routes),,+1.2 (fast),0.097,0,not run,12237.4,75015,2.2,42324e8 + work,runs/top_route.rst
-27,oxb_top,detailed route (taps trimmed),+27.7,0.0,+7.4 (fast),0.097,0,0,10607.9,65003,2.5,42324e8 + work,runs/top_route.rst
-28,oxb_top,detailed route (cures against crosstalk on),+4.2 (global routes),,,0.096,0,1694 (stopped),,,,42324e8 + work,runs/top_route.rst
-29,oxb_top,detailed route (first sign-off),+26.1,0.0,+5.6 (fast),0.096,0,0,10838.4,67245,2.4,42324e8 + work,runs/top_route.rst
-30,oxb_top,sign-off on the first routed top,-191.7 (scan_in),,+6.6 (fast),0.096,0,0 router; 136 M6.W.2 and 22 V7.M7.EN.1,10712,,2.4,42324e8 + work,runs/top_signoff.rst
-31,oxb_top,detailed route (grid 10.8 um; M8 0.576 um; port buffers kept),+28.1,0.0,+9.6 (fast),0.096,0,0,10723.2,65917,2.5,42324e8 + work,runs/top_route.rst
-32,oxb_top,sign-off on the routed top (recorded),+36.2,0.0,+9.1 (fast),0.096,0,0,10597 (no taps),65905,2.5,42324e8 + work,runs/top_signoff.rst
-33,oxb_top,detailed route (top runs behind the tiles in each core chain),+25.3,0.0,+7.7 (fast),0.096,0,0,10621 (no taps),66239,2.5,e5d0668,runs/top_route.rst
-34,oxb_tile,sign-off from a clean checkout (make signoff; recorded),+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,e5d0668,runs/tile_signoff.rst
-35,oxb_top,sign-off from a clean checkout (make signoff; recorded),+30.7,0.0,+6.9 (fast),0.096,0,0,10621 (no taps),66239,2.5,e5d0668,runs/top_signoff.rst
-36,oxb_top,detailed route (hold repair with delay cells),+18.9,0.0,+8.6 (fast),0.096,0,0,10246 (no taps),62744,2.6,98f2bf1 + work,runs/top_hold.rst
-37,oxb_top,detailed route (route hold margin 10 ps),+17.7,0.0,+8.8 (fast),0.096,0,0,10246 (no taps),62729,2.6,98f2bf1 + work,runs/top_hold.rst
-38,oxb_top,detailed route (scan runs ordered by clock leaf),+15.2,0.0,+9.2 (fast),0.096,0,0,10008 (no taps),58990,2.7,09e4998,runs/top_hold.rst
-39,oxb_top,sign-off on the build of row 38 (not recorded),+21.9,0.0,+6.6 (fast),0.096,0,0,10008 (no taps),58990,2.7,09e4998 + work,runs/top_signoff.rst
-40,oxb_top,detailed route (route hold margin 15 ps),+14.5,0.0,+11.4 (fast),0.096,0,0,10019 (no taps),59145,2.7,a94a754,runs/top_hold.rst
-41,oxb_top,detailed route (route hold margin 20 ps; not kept),+5.1,0.0,+16.0 (fast),0.096,0,0,10290 (no taps),63808,2.5,a94a754 + work,runs/top_hold.rst
-42,oxb_tile,sign-off from a clean checkout (make signoff; recorded),+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,a94a754,runs/tile_signoff.rst
-43,oxb_top,sign-off from a clean checkout (make signoff; recorded),+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,a94a754,runs/top_signoff.rst
-44,oxb_tile,release run (signoff --release) on the build of row 42,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,a94a754,runs/tile_signoff.rst
-45,oxb_top,release run (signoff --release) on the build of row 43,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,a94a754,runs/top_signoff.rst
-46,oxb_tile,confirmation: make signoff on a clean checkout of the records commit,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,7ffb727,runs/tile_signoff.rst
-47,oxb_top,confirmation: make signoff on a clean checkout of the records commit,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,7ffb727,runs/top_signoff.rst
-48,oxb_tile,confirmation: release run (signoff --release) on the build of row 46,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,7ffb727,runs/tile_signoff.rst
-49,oxb_top,confirmation: release run (signoff --release) on the build of row 47,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,7ffb727,runs/top_signoff.rst
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_overflow,drc,cell_area_um2,cells,slvt_pct,top_power_mw,commit,record
+1,oxb_tile,synthesis OC=4,-33.1 (estimate),-467.1 (estimate),,,,,1178.4,7832,10.4,,5755f58 + work,runs/tile_synthesis.rst
+2,oxb_tile,synthesis OC=3,+3 (estimate),,,,,,907.1,5972,,,5755f58 + work,runs/tile_synthesis.rst
+3,oxb_tile,synthesis OC=2,+2 (estimate),,,,,,626.2,4210,,,5755f58 + work,runs/tile_synthesis.rst
+4,oxb_tile,placement,+28.0,0.0,+24.6,0.099,not run,not run,1366.0,8651,31.3,,5755f58 + work,runs/tile_placement.rst
+5,oxb_tile,placement,+40.7,0.0,+29.3,0.099,not run,not run,1394.0,8968,9.8,,5755f58 + work,runs/tile_placement.rst
+6,oxb_tile,placement,+35.8,0.0,+29.1,0.099,not run,not run,1397.1,8963,9.6,,5755f58 + work,runs/tile_placement.rst
+7,oxb_tile,placement,+27.5,0.0,+25.8,0.099,not run,not run,1381.6,8728,8.0,,18c9ba1 + work,runs/tile_placement.rst
+8,oxb_request_table,synthesis alone,+33.4 (estimate),0.0,,,,,402.1,2748,,,18c9ba1 + work,runs/top_synthesis.rst
+9,oxb_top,synthesis OC=4,-103.1 (estimate),-17906.2 (estimate),,,,,6970.0,39735,,,18c9ba1 + work,runs/top_synthesis.rst
+10,oxb_top,placement,-32.8,-211.3,+10.9,,not run,not run,11407.6,75581,0.4,,18c9ba1 + work,runs/top_placement.rst
+11,oxb_top,placement,+23.1,0.0,+10.9,,not run,not run,11337.9,75217,0.5,,18c9ba1 + work,runs/top_placement.rst
+12,oxb_top,placement,+26.8,0.0,+11.1,0.097,not run,not run,11366.2,75322,0.7,,18c9ba1 + work,runs/top_placement.rst
+13,oxb_top,synthesis OC=4,-88.3 (estimate),-13282.0 (estimate),,,,,6937.4,39748,,,55460cf + work,runs/top_synthesis.rst
+14,oxb_top,placement,+23.7,0.0,+11.2,0.096,not run,not run,11402.1,75772,0.6,,55460cf + work,runs/top_placement.rst
+15,oxb_request_table,synthesis alone,+27.4 (estimate),0.0,,,,,401.7,2742,,,55460cf + work,runs/top_synthesis.rst
+16,oxb_tile,detailed route (M3 pins 24 nm),,,,,0,660,,,,,42324e8 + work,runs/tile_route.rst
+17,oxb_tile,detailed route (area_growth 1.23),+24.3,0.0,+9.3 (fast),,0,0,1465.8,9359,7.6,,42324e8 + work,runs/tile_route.rst
+18,oxb_tile,detailed route (area_growth 1.243),+26.5,0.0,+9.8 (fast),0.098,0,0,1467.3,9483,9.6,,42324e8 + work,runs/tile_route.rst
+19,oxb_tile,sign-off on the routed tile,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,,42324e8 + work,runs/tile_signoff.rst
+20,oxb_top,clock tree (gates as synthesized),-9.0,,-59.4 (fast),0.096,not run,not run,,,,,42324e8 + work,runs/top_route.rst
+21,oxb_top,clock tree (gates at the leaves),+10.6,0.0,+9.9 (fast),0.096,not run,not run,10575.4,67062,1.8,,42324e8 + work,runs/top_route.rst
+22,oxb_top,global route (spine 40 um),,,,0.096,2.8x peak (stopped),not run,,,,,42324e8 + work,runs/top_route.rst
+23,oxb_top,global route (collector entries at tiles),,,,,2.4x peak (stopped),not run,,,,,42324e8 + work,runs/top_route.rst
+24,oxb_top,global route (spine 50 um),+5.4,0.0,+10.0 (fast),0.096,overflow after repair (stopped),not run,11857.4,75293,2.8,,42324e8 + work,runs/top_route.rst
+25,oxb_top,global route (spine 60 um),+25.7,0.0,+10.0 (fast),0.096,overflow after repair (stopped),not run,12263.3,78958,2.4,,42324e8 + work,runs/top_route.rst
+26,oxb_top,global route (spine 60 um; west 68 um; routed again after repair),-23.8 (global routes),,+1.2 (fast),0.097,0,not run,12237.4,75015,2.2,,42324e8 + work,runs/top_route.rst
+27,oxb_top,detailed route (taps trimmed),+27.7,0.0,+7.4 (fast),0.097,0,0,10607.9,65003,2.5,,42324e8 + work,runs/top_route.rst
+28,oxb_top,detailed route (cures against crosstalk on),+4.2 (global routes),,,0.096,0,1694 (stopped),,,,,42324e8 + work,runs/top_route.rst
+29,oxb_top,detailed route (first sign-off),+26.1,0.0,+5.6 (fast),0.096,0,0,10838.4,67245,2.4,,42324e8 + work,runs/top_route.rst
+30,oxb_top,sign-off on the first routed top,-191.7 (scan_in),,+6.6 (fast),0.096,0,0 router; 136 M6.W.2 and 22 V7.M7.EN.1,10712,,2.4,,42324e8 + work,runs/top_signoff.rst
+31,oxb_top,detailed route (grid 10.8 um; M8 0.576 um; port buffers kept),+28.1,0.0,+9.6 (fast),0.096,0,0,10723.2,65917,2.5,,42324e8 + work,runs/top_route.rst
+32,oxb_top,sign-off on the routed top (recorded),+36.2,0.0,+9.1 (fast),0.096,0,0,10597 (no taps),65905,2.5,,42324e8 + work,runs/top_signoff.rst
+33,oxb_top,detailed route (top runs behind the tiles in each core chain),+25.3,0.0,+7.7 (fast),0.096,0,0,10621 (no taps),66239,2.5,,e5d0668,runs/top_route.rst
+34,oxb_tile,sign-off from a clean checkout (make signoff; recorded),+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,,e5d0668,runs/tile_signoff.rst
+35,oxb_top,sign-off from a clean checkout (make signoff; recorded),+30.7,0.0,+6.9 (fast),0.096,0,0,10621 (no taps),66239,2.5,,e5d0668,runs/top_signoff.rst
+36,oxb_top,detailed route (hold repair with delay cells),+18.9,0.0,+8.6 (fast),0.096,0,0,10246 (no taps),62744,2.6,,98f2bf1 + work,runs/top_hold.rst
+37,oxb_top,detailed route (route hold margin 10 ps),+17.7,0.0,+8.8 (fast),0.096,0,0,10246 (no taps),62729,2.6,,98f2bf1 + work,runs/top_hold.rst
+38,oxb_top,detailed route (scan runs ordered by clock leaf),+15.2,0.0,+9.2 (fast),0.096,0,0,10008 (no taps),58990,2.7,,09e4998,runs/top_hold.rst
+39,oxb_top,sign-off on the build of row 38 (not recorded),+21.9,0.0,+6.6 (fast),0.096,0,0,10008 (no taps),58990,2.7,,09e4998 + work,runs/top_signoff.rst
+40,oxb_top,detailed route (route hold margin 15 ps),+14.5,0.0,+11.4 (fast),0.096,0,0,10019 (no taps),59145,2.7,,a94a754,runs/top_hold.rst
+41,oxb_top,detailed route (route hold margin 20 ps; not kept),+5.1,0.0,+16.0 (fast),0.096,0,0,10290 (no taps),63808,2.5,,a94a754 + work,runs/top_hold.rst
+42,oxb_tile,sign-off from a clean checkout (make signoff; recorded),+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,,a94a754,runs/tile_signoff.rst
+43,oxb_top,sign-off from a clean checkout (make signoff; recorded),+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,,a94a754,runs/top_signoff.rst
+44,oxb_tile,release run (signoff --release) on the build of row 42,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,,a94a754,runs/tile_signoff.rst
+45,oxb_top,release run (signoff --release) on the build of row 43,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,,a94a754,runs/top_signoff.rst
+46,oxb_tile,confirmation: make signoff on a clean checkout of the records commit,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,,7ffb727,runs/tile_signoff.rst
+47,oxb_top,confirmation: make signoff on a clean checkout of the records commit,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,,7ffb727,runs/top_signoff.rst
+48,oxb_tile,confirmation: release run (signoff --release) on the build of row 46,+32.2,0.0,+9.4 (fast),0.098,0,0,1452.2 (no taps),9483,9.6,,7ffb727,runs/tile_signoff.rst
+49,oxb_top,confirmation: release run (signoff --release) on the build of row 47,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,,7ffb727,runs/top_signoff.rst
+50,oxb_top,"power baseline: release layout rebuilt from 0cadc4c, sign-off power check alone",,,,,,,,59145,,63.76,0cadc4c,runs/top_power.rst
+51,oxb_top,"trial: clock tree leaves aimed at 60 ps, gate copies of 16 (routed, extracted)",+10.8,0.0,+11.0 (fast),,0,,,61305,,62.78,0cadc4c + trial,runs/top_power.rst
+52,oxb_top,trial: row 51 with repair spending slack on area and power (routed, extracted),+8.2,0.0,+10.8 (fast),,0,,,61358,,62.96,0cadc4c + trial,runs/top_power.rst
+53,oxb_top,trial: weight store RTL (routed, extracted),+36.1,0.0,+11.2 (fast),,0,,,59346,,60.14,0cadc4c + RTL,runs/top_power.rst
+54,oxb_top,trial: row 53 with gate copies of 32 registers within 30 um (routed, extracted),+36.1,0.0,+11.6 (fast),,0,,,59116,,57.25,0cadc4c + RTL,runs/top_power.rst
+55,oxb_top,trial: row 54 with leaves aimed at 50 ps (routed, extracted),+37.1,0.0,+11.5 (fast),,0,,,57737,,55.88,0cadc4c + RTL,runs/top_power.rst
+56,oxb_top,trial: row 55 with gate copies of 64 registers within 40 um (routed, extracted),+21.9,0.0,+12.8 (fast),,0,,,57405,,54.80,0cadc4c + RTL,runs/top_power.rst
+57,oxb_top,trial: row 54 with leaves aimed at 70 ps (routed, extracted),+31.2,0.0,+9.5 (fast),,0,,,59342,,56.21,0cadc4c + RTL,runs/top_power.rst
+58,oxb_top,trial: row 56 with one weight register for all tiles (routed, extracted),+33.6,0.0,+10.9 (fast),,0,,,57675,,52.81,0cadc4c + RTL,runs/top_power.rst
+59,oxb_top,trial: row 56 with setup repair a few cells at a time (routed, extracted),+16.6,0.0,+7.6 (fast),,0,,,73201,,61.00,0cadc4c + trial,runs/top_power.rst
+60,oxb_top,"make signoff on the working build of 48ba555 (row 58 with the entry read defined): sign-off FAIL on drop (VDD 2.04%) and clock slew (82.3 ps at TT, 3,868 pins over 60), whole block 113.45 mW",+24.0,0.0,+9.0 (fast),,0,,,,,53.32,48ba555,runs/top_power.rst
+61,oxb_tile,"trial: tile leaves aimed at 50 ps (tile power 5.01 to 5.29 mW, taken out)",+27.0,0.0,+9.3 (fast),,0,,,9617,,,48ba555 + trial,runs/top_power.rst
+62,oxb_top,"trial: row 60 with the input-port registers' gates in copies of 16 within 20 um (routed, extracted)",+30.2,0.0,+9.0 (fast),,0,,,56153,,52.75,fd22d04,runs/top_power.rst
+63,oxb_top,"trial: row 62 with M8 straps in pairs at the spine's edges (routed, extracted): drop 1.12%, whole block 113.19 mW; clock slew 74.5 ps at TT, 2,688 pins over 60",+32.6,0.0,+11.7 (fast),,0,,,56161,,53.06,fd22d04 + grid,runs/top_power.rst
+64,oxb_top,"trial: row 63 with gate copies of 32 within 30 um (routed, extracted): clock slew 49.3 ps at TT, drop passes, whole block 114.70 mW",+34.3,0.0,+11.9 (fast),,0,,,56230,,54.58,fd22d04 + grid,runs/top_power.rst
+65,oxb_top,"trial: row 64 with the collector's entry gates uncopied, each with a tree behind it (routed, extracted): whole block 114.52 mW",+29.5,0.0,+6.3 (fast),,0,,,59655,,54.40,fd22d04 + grid,runs/top_power.rst
+66,oxb_top,"trial: row 64 with leaves aimed at 60 ps (routed, extracted): clock slew 50.5 ps at TT, whole block 114.23 mW",+32.3,0.0,+10.0 (fast),,0,,,56759,,54.10,fd22d04 + trial,runs/top_power.rst
+67,oxb_top,"trial: row 64 with gate copies of 40 within 32 um, the flow of 67168e9 (routed, extracted): clock slew 52.0 ps at TT, sign-off clocks check passes, whole block 113.76 mW",+27.0,0.0,+12.4 (fast),,0,,,57587,,53.64,67168e9,runs/top_power.rst
+68,oxb_top,"trial: row 66 with the collector's entry gates uncopied (routed, extracted): clock slew 42.8 ps at TT, whole block 113.68 mW",+15.9,0.0,+11.0 (fast),,0,,,57181,,53.55,fd22d04 + trial,runs/top_power.rst
+69,oxb_top,"trial: row 67 with leaves aimed at 60 ps (routed, extracted): clock slew 51.8 ps at TT, whole block 114.23 mW",+36.9,0.0,+3.7 (fast),,0,,,57522,,54.10,fd22d04 + trial,runs/top_power.rst
+70,oxb_top,"trial: row 69 with the collector's entry gates uncopied (routed, extracted): clock slew 52.2 ps at TT, whole block 113.47 mW",+26.4,0.0,+10.5 (fast),,0,,,58169,,53.34,fd22d04 + trial,runs/top_power.rst
+71,oxb_top,"trial: row 67 with the collector's entry gates uncopied (routed, extracted): whole block 112.80 mW; make signoff on a clean clone of a93e1b4 passed every check but clocks (port skew 117 ps, 278 port registers over 30 ps)",+10.1,0.0,+7.2 (fast),,0,,,58370,,52.67,a93e1b4,runs/top_power.rst
+72,oxb_tile,release 1.1 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone (SIGNOFF PASS),+32.2,0.0,+9.4 (fast),,0,0,1452.2 (no taps),9483,9.6,,67168e9,runs/tile_signoff.rst
+73,oxb_top,"release 1.1 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone (SIGNOFF PASS, whole block 113.76 mW)",+26.6,0.0,+11.4 (fast),,0,0,9559.4 (no taps),57575,1.9,53.64,67168e9,runs/top_signoff.rst
+74,oxb_tile,release 1.1 run: signoff --release on the build of row 72,+32.2,0.0,+9.4 (fast),,0,0,1452.2 (no taps),9483,9.6,,67168e9,runs/tile_signoff.rst
+75,oxb_top,release 1.1 run: signoff --release on the build of row 73,+26.6,0.0,+11.4 (fast),,0,0,9559.4 (no taps),57575,1.9,53.64,67168e9,runs/top_signoff.rst

@@ -14,16 +14,16 @@ oxb_tile,wire_length_um,44472.6
 oxb_top,bench_cycles,7148
 oxb_top,bench_latency_data_to_psum,11
 oxb_top,bench_sustained_pct,98.7
-oxb_top,cell_area_um2,10019
+oxb_top,cell_area_um2,9559.42
 oxb_top,core_area_um2,61571.6
 oxb_top,die_area_um2,62714.3
 oxb_top,excepted_endpoints,304
 oxb_top,exceptions,14
-oxb_top,hold_slack_ns,0.008661
+oxb_top,hold_slack_ns,0.011356
 oxb_top,max_delays_ns,0.741
 oxb_top,period_ns,0.741
-oxb_top,power_mw,123.88
-oxb_top,setup_slack_ns,0.021671
-oxb_top,synth_cells,39595
-oxb_top,timed_endpoints,78362
-oxb_top,wire_length_um,1.30512e+06
+oxb_top,power_mw,113.763
+oxb_top,setup_slack_ns,0.02656
+oxb_top,synth_cells,37605
+oxb_top,timed_endpoints,74100
+oxb_top,wire_length_um,1.34762e+06

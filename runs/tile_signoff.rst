@@ -98,3 +98,13 @@ Confirmation on the records commit (rows 46 and 48)
 On a fresh clone of commit ``7ffb727``, ``make signoff THREADS=8`` and then
 ``signoff run -j 8 signoff/oxb_tile.toml --release`` both gave SIGNOFF PASS
 (28 passed) with the same figures.
+
+Release 1.1 run (rows 72 and 74)
+--------------------------------
+
+The tile did not change in release 1.1. On a fresh clone of ``67168e9``,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ended
+``SIGNOFF PASS oxb_tile: 27 passed`` with the release 1.0 figures (setup
++32.2 ps, hold +9.4 ps, power 5.01 mW, drop 0.24%), and
+``signoff run -j 8 signoff/oxb_tile.toml --release`` on that build passed
+(28 passed, record 14 of 14, 215 s).

@@ -145,8 +145,51 @@ What stays open
   need comes from the specification's minimum input delay of 0, the 5%
   derates on a path with no common clock and the hold uncertainty, and no
   flow setting removes it.
-- Register-to-register buffers (563) were not traced to a cause.
+- Register-to-register buffers (563) were not traced to a cause here; see
+  the next section.
 - The scan reorder keeps each run's last flop last and leaves the ring chain
   as stitched.
 - Hold at sign-off and flat stays under 10 ps at the fast corner (see the
   release run in ``runs/top_signoff.rst``).
+
+Register-to-register hold cells traced (release 1.1)
+----------------------------------------------------
+
+``make hold-report`` now follows a hold cell's chain back through port,
+repair and hold buffers and inverters alike, and names the launching and
+the capturing module of each register path. Release 1.0 counted 563 cells
+on register paths because it stopped at the first repair buffer, so 59 of
+them were input-port cells behind such a buffer. On row 50, which rebuilt
+release 1.0's layout, the 504 cells of real register paths were:
+
+=================================================== =======
+Launch to capture                                   cells
+=================================================== =======
+weight pipeline stage 5 to group 0's repeater       90
+weight pipeline stage 3 to stage 4                  76
+weight pipeline stage 1 to stage 2                  73
+weight pipeline stage 4 to stage 5                  50
+other weight pipeline links                         18
+middle switches to group 0's repeater               27
+route stage, request table and wave, among them     46
+top-level logic into the wave, queue and collector  97
+address generators, configuration, resets, other    27
+=================================================== =======
+
+Six in ten sat on the weight pipeline, where each stage is a plain copy of
+the one before, a flop, an inverter and a wire, and consecutive stages hung
+on different gate copies of their own, whose arrivals differed by more than
+that short path. These cells toggled with the weights (0.48 a cycle) and
+drew about 0.1 mW; all the top's hold cells drew 1.40 mW, 1.22 mW of it on
+input ports. Release 1.1 no longer has the weight pipeline's stages (see
+``runs/top_power.rst``), so these links and their cells are gone.
+
+In the release run (row 73) the top has 4,926 hold cells: input ports 4,192
+(``bank_rdata`` 3,266, ``wgt_data`` 860, ``desc_data`` 57), scan shift
+paths 461 and register paths 273, the largest groups within the route stage
+(29), from top-level logic into the route stage, request table and
+descriptor entries (28, 27, 21) and from the middle switches to group 0's
+repeater (18). The input ports took more cells than in release 1.0 (2,752):
+nine FIFO entries now take each weight bit, and the gate copies of up to 40
+registers moved the read-data registers' arrival. Hold at sign-off is +11.4
+ps at the fast corner (+8.7 ps in release 1.0), and +9.8 ps flat.

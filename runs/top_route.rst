@@ -165,3 +165,36 @@ Most of the 9,000 hold buffers sit on the input ports, whose minimum delay
 is 0 from the mean arrival, and on scan paths; we did not try to lower that
 count. The tap trim is measured on placement wires only, and it leaves the
 taps within 19 ps of each other, not 10, because one buffer adds 19 ps.
+
+Worst flat setup path of release 1.0
+------------------------------------
+
+Release 1.0's worst path in the flat run (+14.5 ps at the slow corner) ran
+from ``u_feed.u_wave.u_table.edge_quad[17]`` to
+``u_feed.u_wave.u_route.left_second[7]``. The two registers sat 23 um apart
+in the west column, but under different branches of the tree below
+``clk_trunk_tap_west``, which clocks the column's 5,435 sinks. The builder
+splits those sinks by place at its first level, and the split ran between
+the request table's region and the route stage. Both clock paths shared the
+trunk and the two trim buffers of that tap (36.5 ps of common-path credit)
+and then went through three buffers each (row 50, which rebuilt the release
+layout, timing with the flat check's session)::
+
+   launch   clkbuf_1_3 45.1, leaf_24 36.9, leaf_72 35.4, pin 2.4  = 119.8 ps (late)
+   capture  clkbuf_1_4 37.4, leaf_31 31.1, leaf_75 28.2, pin 0.8  =  97.5 ps (early)
+
+Of the 22.3 ps between them, about 11 ps is the 5% derates on the part that
+is not shared and the rest is the launch branch running about 10 ps late
+against the capture branch, within the tree's 40 ps bound. The cause lay
+in the tree, so it was not taken to the RTL.
+
+With release 1.1's tree (release run, row 73) the pair shares the trunk,
+the tap and two levels below it (42.3 ps of credit), but the launch side
+then passes three more buffers (72.9 ps late) and the capture side two
+(52.3 ps early), so 20.6 ps remain against 22.3 ps in release 1.0. The path
+has +80.7 ps at the slow corner, because its logic is shorter in the new
+placement, and the worst flat setup path of the block is now inside the
+tiles (+26.4 ps). The gap between the branches is the builder's, within its
+40 ps bound; keeping the pair on one branch would take a placement
+constraint that the builder does not offer, and was not tried. The finding
+stays open as far as the tree goes.

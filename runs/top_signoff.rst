@@ -236,3 +236,39 @@ passed at both levels (top: 31 passed, faults 13 of 13, record 18 of 18,
 drc on 130 of 648 windows). The routed top's DEF is byte-identical to the
 release candidate's, and every recorded figure is the same. The hand-off
 manifest names the commit without local changes.
+
+Release 1.1 run: clean checkout of ``67168e9`` (rows 73 and 75)
+----------------------------------------------------------------
+
+On a fresh clone of commit ``67168e9`` with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` took 34 minutes 11 seconds
+and ended SIGNOFF PASS at both levels, with the own checks passing. The top's
+run: 30 passed, faults 13 of 13, goals 3 of 3; frozen, antenna and rebuilt
+had nothing to judge, and record wrote 16 figures. Excerpt::
+
+   PASS  clocks       16 of 16 items passed, 1287 s
+   PASS  ir           2 of 2 items passed, 821 s
+   PASS  drc          3 of 3 items passed, 1329 s
+           note: the deck ran on 130 of the die's 648 windows; --seed draws others
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 184 s
+   figures: ... power_mw=113.76 period_ns=0.741 setup_slack_ns=0.02656 hold_slack_ns=0.011356 ...
+   SIGNOFF PASS oxb_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+============================================ ============================
+Figure                                       Value
+============================================ ============================
+setup, func, slow corner                     +26.6 ps
+hold, fast corner                            +11.4 ps
+power (typical, ``test=workload``)           113.76 mW (goal at most 114;
+                                             tiles 60.13 mW)
+drop                                         VDD 1.12% (at most 2%)
+placed cells (top's own)                     57,575
+goals                                        power_mw 113.76, die_area_um2
+                                             62,714.3, sustained 98.7%
+============================================ ============================
+
+The candidate before it, a clean clone of ``a93e1b4`` (row 71), passed every
+check but clocks: its port skew left 278 of 3,855 port registers up to 117
+ps ahead of the mean (``runs/top_power.rst``). The deck ran on 130 of the
+die's 648 windows; the other 518 were not run.
