@@ -111,7 +111,7 @@ its figure and where it is recorded:
 - The hand-off SDC files time output ports 3 to 17 ps more pessimistically
   than the committed SDC with sign-off's helper, since a virtual clock gets
   no common-path credit (`doc/integration.rst`).
-- Sign-off's own RTL check proves all but 6 of the top's 53,407 compare
+- Sign-off's own RTL check proves all but 6 of the top's 51,115 compare
   points (bits 5 to 7 of each lane of the address generator's
   `current_row_base_q`, a product cut to 8 bits) and 452 of the tile's 4,607
   (the multipliers' product registers). Those rest on 20,000 random cycles
