@@ -272,3 +272,10 @@ The candidate before it, a clean clone of ``a93e1b4`` (row 71), passed every
 check but clocks: its port skew left 278 of 3,855 port registers up to 117
 ps ahead of the mean (``runs/top_power.rst``). The deck ran on 130 of the
 die's 648 windows; the other 518 were not run.
+
+``signoff run -j 8 signoff/oxb_top.toml --release`` on that build (row 75,
+30 minutes 27 seconds) ended::
+
+   PASS  faults       13 of 13 items passed, 202 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS oxb_top: 31 passed; not applicable: frozen, antenna, rebuilt

@@ -18,7 +18,7 @@ build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (34 minutes 11 sec
 rebuilt both levels to GDS, wrote the hand-off views, ran the whole sign-off
 command at both levels (SIGNOFF PASS for `oxb_tile` and `oxb_top`) and the project's own checks
 (all pass), and `signoff run signoff/NAME.toml --release` then ended
-SIGNOFF PASS for `oxb_tile` (the top's release run is recorded below when it ends) (rows 72 to 75 of `runs/runs.csv`, `runs/tile_signoff.rst`,
+SIGNOFF PASS at both levels (tile 28 passed; top 31 passed, faults 13 of 13, record 18 of 18) (rows 72 to 75 of `runs/runs.csv`, `runs/tile_signoff.rst`,
 `runs/top_signoff.rst`). `signoff/pending` lists no open item. Later commits
 change only documents and run records, among them `runs/signoff.csv` as that
 run recorded it.
