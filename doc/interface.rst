@@ -431,26 +431,77 @@ starts with a header byte.
 ====== ========= ========================================================
 Bits   Field     Meaning
 ====== ========= ========================================================
-7:6    ``op``    0 write, 1 commit, 2 and 3 reserved
+7:6    ``op``    0 write, 1 commit, 2 read, 3 reply
 5:0    ``hop``   nodes still to pass before the packet's target
 ====== ========= ========================================================
 
-A write is three bytes (header, register address, data), and every other
-packet is the header alone. A packet with ``hop`` other than 0 is passed
-downstream with ``hop - 1`` in its header and the rest of its bytes
-unchanged. A packet with ``hop`` = 0 is for this block and is consumed. A
-write sets one shadow register. A write to an address outside the map below
-is consumed and has no effect. A commit starts the commit handshake. A
-reserved packet is consumed as one byte and has no effect.
+====== ========= ================================================
+Op     Packet    Bytes
+====== ========= ================================================
+0      write     header, register address, data
+1      commit    header
+2      read      header, register address
+3      reply     header, data
+====== ========= ================================================
+
+A write, commit or read with ``hop`` other than 0 is passed downstream with
+``hop - 1`` in its header and the rest of its bytes unchanged. One with
+``hop`` = 0 is for this block and is consumed. A write sets one shadow
+register. A write to an address outside the map below is consumed and has
+no effect. A commit starts the commit handshake. A reply is passed on
+unchanged, both bytes and whatever its ``hop``, so that it travels to the
+end of the ring.
 
 For example, the bytes ``0x02 0x07 0x05`` write 5 into the ``skew`` register
 of the node two places downstream, and this block sends ``0x01 0x07 0x05``
 on. The byte ``0x40`` is a commit for this block.
 
 Bytes leave on ``ring_out`` in the order in which they arrived, less the
-packets consumed here. The ring is one stream, so a packet that the block
-holds back also holds back every byte behind it, whichever node it is for.
-Packets for other nodes are never held back on their own account.
+packets consumed here. A read consumed here is replaced by its reply, in
+the read's place in the stream. The ring is one stream, so a packet that
+the block holds back also holds back every byte behind it, whichever node
+it is for. Packets for other nodes are never held back on their own
+account.
+
+Release 1.1 had no read. It consumed ops 2 and 3 at ``hop`` = 0 as one-byte
+packets without effect, and passed them on as one byte otherwise. A release
+1.1 node therefore takes a read's address byte or a reply's data byte as a
+header, so reads may be sent only on a ring whose nodes all handle ops 2
+and 3 as described here. Ops 2 and 3 are not fillers.
+
+Configuration read-back
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A read asks this block for one register of its active configuration, the
+copy that the core uses (see `Configuration commit`_). The block answers
+with a reply of two bytes, ``0xC0`` (op 3, ``hop`` 0) and the register's
+value. Bits that the register map does not list read 0, and an address
+outside the map reads ``0x00``. The reply header leaves when the read's
+header goes on, and the data byte leaves in place of the address byte, so
+a read takes exactly the ring slots of its reply. The data byte holds the
+active register as it is in the ring cycle in which the address byte is
+taken.
+
+For example, the bytes ``0x81 0x03`` read the kernel register of the next
+node downstream, and this block sends ``0x80 0x03`` on. With a 3 x 3 kernel
+active in this block, ``0x80 0x03`` comes back as ``0xC0 0x12``, and
+``0x80 0x0c`` as ``0xC0 0x00``.
+
+A read for this block waits at the head of the ring like a commit packet.
+The ring takes its header and then holds it back, with ``ring_in_ready``
+low, while a commit is unacknowledged, while the core is in reset and until
+the core has aligned its side of the handshake after a reset. A held read
+sends nothing. The hold conditions are tested while the header waits at the
+head, and once the header goes on, with its reply header, the read is never
+held again. Its address byte is then taken like the body of any other
+packet. The hold ends when ``ring_in_ready`` rises again.
+
+A read sent behind a commit packet therefore returns the configuration
+after the copy, and holds the ring until the copy, which waits for the
+flagged descriptor. A sequencer that reads back after every commit sends the
+flagged descriptor first or together with the commit. A read for a block
+whose core is held in reset stops the ring until that reset ends, so the
+sequencer never reads a node whose core may be held in reset.
 
 Configuration registers
 -----------------------
@@ -491,12 +542,13 @@ The core then copies all shadow registers into the active configuration in
 one cycle and acknowledges. The flagged window and every later one use the
 new configuration, and every earlier window uses the old one.
 
-While a commit is pending, the ring takes the header of the next write or
-commit packet for this block and then holds it back, with ``ring_in_ready``
-low, until the acknowledge has reached the ring. So a pending copy never
-sees a shadow register change. The held packet then takes effect as usual.
-The ring also holds back a commit packet while the core is in reset or has
-not yet aligned its side of the handshake after a reset.
+While a commit is pending, the ring takes the header of the next write,
+commit or read packet for this block and then holds it back, with
+``ring_in_ready`` low, until the acknowledge has reached the ring. So a
+pending copy never sees a shadow register change, and a read never sees the
+copy half done. The held packet then takes effect as usual. The ring also
+holds back a commit or read packet while the core is in reset or has not
+yet aligned its side of the handshake after a reset.
 
 A commit stays pending for as long as no flagged descriptor reaches the
 head of the queue. Descriptors without the flag keep running on the old
@@ -605,6 +657,16 @@ Requests that meet
      - The later one wins.
    * - A write and a commit in the same packet stream
      - Carried out in ring order.
+   * - A read for this block behind a commit for this block
+     - Held back until the acknowledge, so it returns the configuration
+       after the copy.
+   * - A read for this block while the core is in reset
+     - Held back until the core has left reset and aligned its side of the
+       handshake, then answered with the defaults unless a commit ahead of
+       it was taken first.
+   * - A reply from upstream
+     - Passed on unchanged at any ``hop``, in ring order with everything
+       else.
    * - Weights arrive early or descriptors arrive early
      - Each waits for the other. Weight beats are matched to steps by
        order alone.
@@ -655,6 +717,28 @@ the core is ready. A commit packet that reaches the ring while ``rst_n`` is
 asserted may be discarded or held, so the sequencer sends it after the
 reset.
 
+A core reset ends a pending commit without a copy. Once the ring has seen
+the core in reset, a write held behind that commit goes on. Commits and
+reads wait until the core has left reset and aligned its side of the
+handshake, which the ring takes as the acknowledge.
+
+A core reset and a read meet as follows.
+
+* A held read, and a read offered while the core is in reset or in the
+  first cycle after ``rst_n`` rises, waits until the core is ready again.
+  It then returns the defaults (``0x00`` at every address), since no
+  commit packet taken after the reset has been copied yet.
+* A read that has gone on is always answered with both reply bytes. Its
+  data byte is undefined when its address byte is taken in the window from
+  the assertion of ``rst_n`` until the ring has seen the core ready again,
+  which ends at most 8 ``ring_clk`` cycles after ``rst_n`` rises. The
+  active registers clear on a core edge a few core cycles after ``rst_n``
+  falls, which the ring does not see in time, so the byte can be the old
+  value, the default or a mix of their bits. In practice only the first two
+  ring cycles after ``rst_n`` falls can give a mix. Outside the window the
+  byte is exact. A sequencer that resets the core reads back after the
+  reset.
+
 A ring reset alone does the following.
 
 * It clears the shadow registers and discards a commit that was pending. A
@@ -665,7 +749,14 @@ A ring reset alone does the following.
 * It drops a packet that was partly taken or partly passed on, including a
   held one. After the reset the first byte taken is a header. The ring's
   reset is meant for the whole chain, and a node reset alone needs the
-  nodes downstream to be reset with it.
+  nodes downstream to be reset with it. Some nodes may be reset alone only
+  while no node upstream of them has a packet partly passed on.
+* A read that was partly taken is dropped with its reply. If the reply's
+  header has left, its data byte never follows, and an untaken byte on
+  ``ring_out`` is withdrawn. A reply passing through is cut the same way.
+* A read offered in the first cycle after the ring reset ends is taken and
+  held until the ring has seen the core ready again, and then returns the
+  active configuration, which the ring reset left unchanged.
 
 When both resets are asserted, both domains return to their reset state.
 After both have ended, the sequencer writes the shadow registers, sends a
@@ -686,11 +777,14 @@ Port              Core reset alone               Ring reset alone               
 ``psum_*``        ``psum_valid`` falls, the      no effect                      ``psum_valid`` low until the
                   open window is cut                                            next window is ready, which
                                                                                 starts with ``psum_first``.
-``ring_in_*``     writes and passing packets     ``ring_in_ready`` falls, a     The first byte taken is a
-                  flow, commits are held         partly taken packet is         header.
-                                                 dropped
-``ring_out_*``    no effect                      ``ring_out_valid`` falls, a    ``ring_out_valid`` low until a
-                                                 passing packet is cut          packet for another node arrives.
+``ring_in_*``     writes and passing packets     ``ring_in_ready`` falls, a     After a ring reset the first
+                  flow, commits and reads for    partly taken packet is         byte taken is a header. After
+                  this block are held, and so    dropped                        a core reset alone the ring
+                  is every byte behind them                                     goes on where it was.
+``ring_out_*``    a held read's reply waits,     ``ring_out_valid`` falls, a    ``ring_out_valid`` low until a
+                  one data byte can be           passing packet or reply is     packet for another node, a
+                  undefined (see above)          cut                            reply or a read for this block
+                                                                                arrives.
 ================= ============================== ============================== ================================
 
 Rate and latency
