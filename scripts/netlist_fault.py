@@ -20,9 +20,11 @@ def replace_pin(text, match, pin, net):
     return text[:match.start()] + body + text[match.end():]
 
 
-def gate(text, index):
+def gate(text, index, prefix=""):
     # an AND2 becomes an OR2 with the same pins
-    found = [m for m, cell, _, _ in instances(text) if cell.startswith("AND2x2_")]
+    found = [m for m, cell, name, _ in instances(text) if cell.startswith("AND2x2_") and name.lstrip("\\").startswith(prefix)]
+    if not found:
+        sys.exit("no AND2x2 named %s*" % prefix)
     match = found[index % len(found)]
     body = match.group(0).replace("AND2x2_", "OR2x2_", 1)
     return text[:match.start()] + body + text[match.end():], "%s AND2 -> OR2" % match.group(2)
@@ -33,13 +35,13 @@ def scan_flops(text):
             if cell.startswith("SDFH") and pins.get("SI")]
 
 
-def scan_cut(text, index):
+def scan_cut(text, index, prefix=""):
     flops = scan_flops(text)
     match, name, _ = flops[index % len(flops)]
     return replace_pin(text, match, "SI", ""), "%s SI left open" % name
 
 
-def scan_skip(text, index):
+def scan_skip(text, index, prefix=""):
     # the next flop on the chain takes this flop's SI, so the chain loses one flop
     flops = scan_flops(text)
     by_input = {pins["SI"]: (m, name) for m, name, pins in flops}
@@ -61,10 +63,11 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--index", type=int, default=0, help="which candidate cell, in file order")
+    parser.add_argument("--prefix", default="", help="gate: only cells whose names start so")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
-    faulty, what = FAULTS[args.fault](text, args.index)
+    faulty, what = FAULTS[args.fault](text, args.index, args.prefix)
     with open(args.output, "w") as out:
         out.write(faulty)
     print("fault: %s" % what)

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Top ports at every allowed OC against those at OC = 4, which the interface specification tabulates."""
+"""Top ports at every allowed OC against those at OC = 4, which the interface specification tabulates.
+
+usage: port_check.py [DESIGN.json], by default the top's design file
+"""
 
 import json
 import re
@@ -32,7 +35,7 @@ def ports(files, size):
 
 
 def main():
-    design = json.load(open("designs/oxb_top.json"))
+    design = json.load(open(sys.argv[1] if len(sys.argv) > 1 else "designs/oxb_top.json"))
     files = design["files"] + ["tb/models/ICGx1_ASAP7_75t_L.v"]
     reference = ports(files, 4)
     failed = False
