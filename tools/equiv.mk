@@ -93,3 +93,41 @@ equiv-fault: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(BUILD)/oxb_
 
 # part of what CI runs
 test: equiv
+
+# Release 1.2 ECO, in two steps: the patched RTL against its synthesis (scan outputs as the RTL
+# has them), then the ECO's routed netlist against that synthesis register by register (scan
+# outputs left out of both). The routed netlist keeps release 1.1's gates outside the ring node,
+# which the second step proves against the new synthesis too.
+ECO_EQUIV_DIR := $(EQUIV_DIR)/oxb_top_eco
+ECO_EQUIV_NETLIST := $(EQUIV_DIR)/netlists/oxb_top_eco.9_eco.v
+
+$(ECO_EQUIV_NETLIST): $(BUILD)/oxb_top_eco/9_eco.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call logged,ODB=$< NETLIST=$@ SCAN_PORTS=off $(PNR_RUN) scripts/write_netlist.tcl,$(basename $@).log)
+
+.PHONY: eco-equiv eco-equiv-fault
+eco-equiv: $(ECO_EQUIV_NETLIST) $(BUILD)/oxb_top_eco/synth.v tools/equiv_top.yaml tools/equiv_top_layout.yaml
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/rtl/in
+	cp $(BUILD)/oxb_top_eco/synth.v $(ECO_EQUIV_DIR)/rtl/in/net.v
+	cp -r $(BUILD)/oxb_top_eco/stages $(ECO_EQUIV_DIR)/rtl/in/stages
+	$(call logged,$(SYNTH) ref --top oxb_top $(addprefix --lib ,$(EQUIV_LIBS)) -D OXB_OC=$(OC) --blackbox oxb_tile \
+	    --findings $(ECO_EQUIV_DIR)/rtl/in/findings.txt -o $(ECO_EQUIV_DIR)/rtl/in/ref.v $(call equiv_rtl,oxb_top_eco),$(ECO_EQUIV_DIR)/rtl/ref.log)
+	python3 tools/equiv_boxes.py $(ECO_EQUIV_DIR)/rtl/in/ref.v oxb_tile --hints $(ECO_EQUIV_DIR)/rtl/in/stages > $(ECO_EQUIV_DIR)/rtl/boxes.log
+	sed 's|@LIBERTY@|$(subst $(space),$(comma) ,$(EQUIV_LIBS))|' tools/equiv_top.yaml > $(ECO_EQUIV_DIR)/rtl/job.yaml
+	$(call equiv_check,$(ECO_EQUIV_DIR)/rtl,oxb_top_eco synthesis against the patched RTL,0)
+	mkdir -p $(ECO_EQUIV_DIR)/layout/in
+	python3 scripts/drop_port.py scan_out $(BUILD)/oxb_top_eco/synth.v $(ECO_EQUIV_DIR)/layout/in/golden.v
+	cp $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_DIR)/layout/in/net.v
+	cp $(ECO_EQUIV_DIR)/rtl/in/ref.v.boxes $(ECO_EQUIV_DIR)/layout/in/boxes.v
+	sed 's|@LIBERTY@|$(subst $(space),$(comma) ,$(EQUIV_LIBS))|' tools/equiv_top_layout.yaml > $(ECO_EQUIV_DIR)/layout/job.yaml
+	$(call equiv_check,$(ECO_EQUIV_DIR)/layout,oxb_top_eco routed netlist against its synthesis,0)
+
+# One AND2 of the ECO's own cells made an OR2 must be found unequal (exit 1)
+eco-equiv-fault: eco-equiv
+	rm -rf $(ECO_EQUIV_DIR)/fault
+	mkdir -p $(ECO_EQUIV_DIR)/fault/in
+	cp $(ECO_EQUIV_DIR)/layout/in/golden.v $(ECO_EQUIV_DIR)/layout/in/boxes.v $(ECO_EQUIV_DIR)/fault/in/
+	python3 scripts/netlist_fault.py gate $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_DIR)/fault/in/net.v --prefix eco_
+	cp $(ECO_EQUIV_DIR)/layout/job.yaml $(ECO_EQUIV_DIR)/fault/job.yaml
+	$(call equiv_check,$(ECO_EQUIV_DIR)/fault,oxb_top_eco routed netlist with a fault,1)
