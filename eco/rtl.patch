@@ -73,23 +73,33 @@
  
    // input buffer
    logic push;
-@@ -129,13 +140,14 @@
+@@ -129,13 +140,22 @@
    assign head_stays = head_valid_q && !pop;
    assign head_next = head_stays ? head_q : (spare_valid_q ? spare_q : ring_in_data);
    assign head_next_valid = head_stays || spare_valid_q || push;
 -  assign header_next = head_stays ? at_header : (pop ? at_header && head_op != OP_WRITE || body_q == 2'd1 : at_header);
 +  assign header_next = head_stays ? at_header : (pop ? (at_header ? head_op == OP_COMMIT : body_q != 2'd2) : at_header);
++
++  // A commit that goes on in this cycle counts as unacknowledged already, since the request
++  // toggle flips only at the next edge and the header behind it must not let another byte in.
++  logic commit;
++  logic pending;
++
++  assign commit = pop && at_header && to_local && head_op == OP_COMMIT;
++  assign pending = unacked || commit;
  
    always_comb begin
      held_next = 1'b0;
      if (head_next_valid && header_next && head_next[5:0] == 6'd0) begin
-       if (head_next[7:6] == OP_WRITE) held_next = unacked;
-       if (head_next[7:6] == OP_COMMIT) held_next = unacked || !core_ready_seen;
-+      if (head_next[7:6] == OP_READ) held_next = unacked || !core_ready_seen;
+-      if (head_next[7:6] == OP_WRITE) held_next = unacked;
+-      if (head_next[7:6] == OP_COMMIT) held_next = unacked || !core_ready_seen;
++      if (head_next[7:6] == OP_WRITE) held_next = pending;
++      if (head_next[7:6] == OP_COMMIT) held_next = pending || !core_ready_seen;
++      if (head_next[7:6] == OP_READ) held_next = pending || !core_ready_seen;
      end
    end
  
-@@ -176,18 +188,50 @@
+@@ -176,18 +196,50 @@
        local_q <= 1'b0;
      end else if (pop) begin
        if (at_header) begin
@@ -144,7 +154,7 @@
  
    always_ff @(posedge ring_clk) begin
      if (!port_rst_n) out_valid_q <= 1'b0;
-@@ -204,7 +248,7 @@
+@@ -204,7 +256,7 @@
    );
  
    always_ff @(posedge out_clk) begin
@@ -153,6 +163,17 @@
    end
  
    // local write: address byte, then data byte
+@@ -313,10 +365,6 @@
+   assign shadow.row_pitch = row_pitch_q;
+ 
+   // commit request toggle
+-  logic commit;
+-
+-  assign commit = pop && at_header && to_local && head_op == OP_COMMIT;
+-
+   always_ff @(posedge ring_clk) begin
+     if (!rst_n) req_q <= 1'b0;
+     else req_q <= req_q ^ commit;
 --- a/rtl/oxb_top.sv
 +++ b/rtl/oxb_top.sv
 @@ -85,7 +85,8 @@
