@@ -169,4 +169,4 @@ eco-images: doc/images/oxb_top_eco_closeup.png doc/images/oxb_top_eco_routed.png
 signoff-bench-eco: $(ECO)/src/patched
 	$(SIGNOFF_RUN) signoff/oxb_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/oxb_top_eco.bench
 
-test: eco eco-equiv-fault eco-scan-sim eco-except-check signoff-bench-eco
+test: eco eco-start-check eco-equiv-fault eco-scan-sim eco-except-check signoff-bench-eco

@@ -122,19 +122,43 @@ reason = "release 1.2 changes the ring node's logic alone, in place, and the res
 # Cells of the ring node that the ECO sweeps, written by scripts/eco_except.py from the
 # patch script's list (make eco-except)
 except = [
-    "_40951_", "_40953_", "_40954_", "_40955_", "_40956_", "_40962_",
-    "_40963_", "_40964_", "_40965_", "_40966_", "_40969_", "_40970_",
-    "_40971_", "_40972_", "_41441_", "_41444_", "_41445_", "_41446_",
-    "_41447_", "_41448_", "_41449_", "_41451_", "_41452_", "_41453_",
-    "_41454_", "_41455_", "_41456_", "_41457_", "_41458_", "_41459_",
-    "_41460_", "_41461_", "_41462_", "_41463_", "_41464_", "_41488_",
-    "_41489_", "_41497_", "_41498_", "_41500_", "_41501_", "_41502_",
-    "_41504_", "_41505_", "_41508_", "_41509_", "_41511_", "_41512_",
-    "_41514_", "_61780_", "_61781_", "_61782_", "_61783_", "_61784_",
-    "_61785_", "_61786_", "_61882_", "_61989_", "_61990_", "_61991_",
-    "_61992_", "_61993_", "_61994_", "_61995_", "_61996_", "_62001_",
-    "_62002_", "_62003_", "_62004_", "_62005_", "_62006_", "_62007_",
-    "_62008_", "_62009_", "_62010_", "_62011_", "_62012_", "_62013_",
+    "_40949_", "_40951_", "_40953_", "_40954_", "_40955_", "_40956_",
+    "_40958_", "_40959_", "_40960_", "_40962_", "_40963_", "_40964_",
+    "_40965_", "_40966_", "_40969_", "_40970_", "_40971_", "_40972_",
+    "_41441_", "_41444_", "_41445_", "_41446_", "_41447_", "_41448_",
+    "_41449_", "_41451_", "_41452_", "_41453_", "_41454_", "_41455_",
+    "_41456_", "_41457_", "_41458_", "_41459_", "_41460_", "_41461_",
+    "_41462_", "_41463_", "_41464_", "_41488_", "_41489_", "_41497_",
+    "_41498_", "_41500_", "_41501_", "_41502_", "_41504_", "_41505_",
+    "_41508_", "_41509_", "_41511_", "_41512_", "_41514_", "_61780_",
+    "_61781_", "_61782_", "_61783_", "_61784_", "_61785_", "_61786_",
+    "_61882_", "_61989_", "_61990_", "_61991_", "_61992_", "_61993_",
+    "_61994_", "_61995_", "_61996_", "_62001_", "_62002_", "_62003_",
+    "_62004_", "_62005_", "_62006_", "_62007_", "_62008_", "_62009_",
+    "_62010_", "_62011_", "_62012_", "_62013_",
 ]
 # ECO-REMOVED-END
 
+
+# Faults of the release 1.2 reviews, one for each serious case of the design; they patch the
+# ECO's patched copies in the build folder
+
+# Row 3.1, replies passed on with one hop less, as release 1.1 passed ops 2 and 3
+[[fault]]
+patch = "tests/faults/eco_reply_decremented.patch"
+fails = "bench:run/test=reply_pass"
+
+# Row 3.2, the core takes a discarded commit when it realigns after a reset
+[[fault]]
+patch = "tests/faults/eco_copy_on_realign.patch"
+fails = "bench:run/test=read_core_reset"
+
+# Row 3.3, a read answered while a commit is unacknowledged
+[[fault]]
+patch = "tests/faults/eco_read_not_held.patch"
+fails = "bench:run/test=read_commit"
+
+# Row 11, a read's data byte dropped once the ring sees the core in reset
+[[fault]]
+patch = "tests/faults/eco_reply_cut_in_core_reset.patch"
+fails = "bench:run/test=read_core_reset"
