@@ -80,7 +80,7 @@ ECO_VIEWS := $(foreach role,$(HANDOFF_ROLES),$(ECO)/oxb_top_$(role).lib)
 $(ECO_VIEWS): $(ECO)/oxb_top_%.lib: $(ECO)/final.gds $(HANDOFF_TILE)/oxb_tile_%.lib flow/views.tcl $(ECO_ROOT)/constraints
 	$(call logged,cd $(ECO_ROOT) && DESIGN=oxb_top BUILD=$(call eco_abs,$(ECO)) CORNER=$(CORNER_$*) \
 	    BLOCKS="oxb_tile=$(call eco_abs,$(HANDOFF_TILE))/oxb_tile.lef=$(call eco_abs,$(HANDOFF_TILE))/oxb_tile_$*.lib" \
-	    $(PNR_RUN) flow/views.tcl,$(ECO)/views_$*.log)
+	    $(PNR_RUN) flow/views.tcl,$(call eco_abs,$(ECO))/views_$*.log)
 $(ECO)/oxb_top.lef: $(ECO)/oxb_top_slow.lib
 	@test -f $@
 
@@ -89,7 +89,7 @@ $(ECO_SDCS): $(ECO)/oxb_top.%.sdc: $(ECO_VIEWS) flow/handoff_sdc.tcl
 	$(call logged,cd $(ECO_ROOT) && DESIGN=oxb_top BUILD=$(call eco_abs,$(ECO)) MODE=$(basename $*) CORNER=$(CORNER_$(subst .,,$(suffix $*))) \
 	    BLOCKS="oxb_tile=$(call eco_abs,$(HANDOFF_TILE))/oxb_tile.lef=$(call eco_abs,$(HANDOFF_TILE))/oxb_tile_$(subst .,,$(suffix $*)).lib" \
 	    COMMIT="$(handoff_commit)" RUN="$(handoff_run)" \
-	    $(PNR_RUN) flow/handoff_sdc.tcl,$(ECO)/handoff_sdc_$(subst .,_,$*).log)
+	    $(PNR_RUN) flow/handoff_sdc.tcl,$(call eco_abs,$(ECO))/handoff_sdc_$(subst .,_,$*).log)
 
 ECO_HANDOFF := $(HANDOFF)/oxb_top_eco
 $(ECO_HANDOFF)/MANIFEST: $(ECO)/final.gds $(ECO)/final.v $(ECO)/oxb_top.lef $(ECO_VIEWS) $(ECO_SDCS) flow/handoff_readback.tcl
@@ -170,3 +170,16 @@ signoff-bench-eco: $(ECO)/src/patched
 	$(SIGNOFF_RUN) signoff/oxb_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/oxb_top_eco.bench
 
 test: eco eco-start-check eco-equiv-fault eco-scan-sim eco-except-check signoff-bench-eco
+
+# Power of the ECO's top by class, unit, net and bus (as make power-report), from sign-off's power
+# run of the ECO's configuration, beside the 1.1 top's table from build/power/oxb_top.tsv
+POWER_ECO_RUN ?= $(BUILD)/signoff/oxb_top_eco.power
+$(BUILD)/signoff/oxb_top_eco.power/power/instances.tsv: $(ECO)/final.def
+	$(SIGNOFF_RUN) signoff/oxb_top_eco.toml --only power --out $(BUILD)/signoff/oxb_top_eco.power
+	@test -f $@
+
+.PHONY: eco-power-report
+eco-power-report: $(POWER_ECO_RUN)/power/instances.tsv
+	python3 scripts/power_report.py --signoff $(POWER_ECO_RUN) --def $(ECO)/final.def \
+	    $(POWER_LEFS) --lef $(BUILD)/oxb_tile/oxb_tile.lef --period-ns $(BENCH_PERIOD) \
+	    --out $(POWER_OUT)/oxb_top_eco.txt --tsv $(POWER_OUT)/oxb_top_eco.tsv
