@@ -4,11 +4,15 @@ Design review
 The plan was reviewed against the requirements before design work, and the
 fixed plan was reviewed once more. Each row gives the failing case that was
 shown, the fix now in the specification and the test or run that covers it.
-Rows 1 to 9 are the first review and rows 2.1 to 2.5 the second. Each
-serious case also has a fault: a patch under ``tests/faults/`` that puts the
-failing behaviour back into a copy of the design, and the bench run or own
-check that must then fail (the ``[[fault]]`` entries of the top's sign-off
-configuration, run by the sign-off command's faults check). The model
+Rows 1 to 9 are the first review and rows 2.1 to 2.5 the second. Rows 10
+to 12 come from the review of the release 1.2 plan (configuration read-back
+as an ECO) and rows 3.1 to 3.6 from a review of its specification, made
+before the RTL patch by a reviewer who had only the requirements and the
+specification. Each serious case also has a fault: a patch under
+``tests/faults/`` that puts the failing behaviour back into a copy of the
+design, and the bench run or own check that must then fail (the
+``[[fault]]`` entries of the top's sign-off configuration, or of the ECO's
+for rows 3.x and 11, run by the sign-off command's faults check). The model
 checks (``make model``) cover the request table's grant, merge and replay
 rules only, not the commit handshake. Top bench
 runs are named by their ``test=`` plusarg and tile bench runs by ``tile``
@@ -179,3 +183,99 @@ before it.
        an odd skew such as 5 both widths reach 100%.
      - ``test=skew_half``, ``test=workload``, the skew table
      - ``skew_half_ignored``
+   * - 10
+     - Answering a read changes ``pop`` and ``write`` in the ring node, and
+       ``pop`` reaches the next state of almost every register there. A copy
+       of whole cones with gate names that never match sweeps about 140 of
+       the node's gates by a count from the RTL.
+     - serious
+     - Removals are allowed only inside the ring node, listed in the
+       ECO's ``[frozen]`` table, with goals of at most 600 added and 300
+       removed cells. The patch reuses every routed net that already
+       computes what a new gate needs. The node holds 114 registers, 14
+       clock gates and 185 cells in their fan-in cones in the 1.1 netlist,
+       and the ECO removes 82 of them and adds 152 cells.
+     - the ECO's sign-off checks ``frozen`` and ``goals``,
+       ``make eco-except-check``
+     - none planted. The frozen check and the goals fail on their own
+       figures, and ``eco-except-check`` was seen to fail on a wrong list.
+   * - 11
+     - A reply header has left, ``ring_out_ready`` is low and the address
+       byte waits. ``rst_n`` clears the active registers on one core edge
+       that the ring sees two ring edges later, so the data byte can be
+       sampled while the bits clear (``0x3c`` as ``0x14``). Simulation shows
+       only all-old or all-zero.
+     - serious
+     - The specification declares the data byte undefined from the
+       assertion of ``rst_n`` until the ring has seen the core ready again,
+       at most 8 ``ring_clk`` cycles after ``rst_n`` rises, and keeps the
+       reply's framing.
+     - ``test=read_core_reset`` accepts any data byte there and checks the
+       framing
+     - ``eco_reply_cut_in_core_reset``
+   * - 12
+     - The ECO rewires scan inputs and sweeps gates in a database with nine
+       chains, and a shift simulation of the ring chain alone would miss a
+       broken core chain.
+     - serious
+     - The shift simulation runs through every chain of the ECO's netlist,
+       and the ECO stage traces chain 8 and writes its length into the
+       chain file (114, since the patch adds no register).
+     - ``make eco-scan-sim``, in CI and in ``make signoff``
+     - none planted in the ECO's configuration, which is open.
+       ``make scan-sim-fault`` shows the shift simulation failing on a
+       chain with one flop cut out.
+   * - 3.1
+     - A release 1.1 node on the ring takes a reply's data byte or a read's
+       address byte as a header. ``0xC0 0x00 0x00 0x08 0x40`` from a 1.2
+       node makes a 1.1 node downstream write ``in_width_m1`` and commit.
+     - serious
+     - Reads may be sent only on a ring whose nodes all handle ops 2 and 3
+       as specified. Replies pass every node unchanged at any ``hop``.
+     - ``test=reply_pass``, ``test=read_pass``
+     - ``eco_reply_decremented``
+   * - 3.2
+     - A core reset discards a pending commit, which is never acknowledged,
+       so a write or read held behind it reads as held for good, and a read
+       behind it was said to return the committed values.
+     - serious
+     - A core reset ends the commit without a copy. The ring takes the
+       core's realignment as the acknowledge, a held write goes on, and a
+       held read returns the defaults.
+     - ``test=read_core_reset``
+     - ``eco_copy_on_realign``
+   * - 3.3
+     - The reply header was said to leave when the read's header is taken,
+       so a held read could leave ``0xC0`` alone on the ring for as long as
+       a commit waits for its flagged descriptor.
+     - serious
+     - A held read sends nothing. Its reply header leaves when the hold
+       ends, and the hold conditions are tested only while the header
+       waits at the head.
+     - ``test=read_commit``
+     - ``eco_read_not_held``
+   * - 3.4
+     - The window of an undefined data byte was given in terms that no port
+       shows.
+     - minor
+     - The window ends at most 8 ``ring_clk`` cycles after ``rst_n``
+       rises, and the specification says that only the first two ring
+       cycles after ``rst_n`` falls can give a mix.
+     - ``test=read_core_reset``
+     - none
+   * - 3.5
+     - A read for a node whose core is held in reset stops the whole ring
+       until that reset ends.
+     - minor
+     - Kept, since the plan holds a read like a commit. The specification
+       tells the sequencer never to read such a node.
+     - ``test=read_core_reset`` (a read held during a core reset)
+     - none
+   * - 3.6
+     - Four rows of the reset table still described the ring ports of
+       release 1.1.
+     - minor
+     - The rows now give held reads and commits, the undefined data byte,
+       and the first byte after each reset.
+     - ``test=read_ring_reset``, ``test=read_core_reset``
+     - none

@@ -182,6 +182,45 @@ every window before it on the old one. The register map and packet format
 are in the interface specification (Configuration ring, Configuration
 registers, Configuration commit).
 
+Reading the configuration back (release 1.2)
+============================================
+
+From release 1.2 the sequencer can read each cluster's active configuration
+back over the ring, for example after every commit to compare it with what
+it wrote. A read is two bytes, a header with ``op`` 2 and the node's ``hop``
+and a register address. The node with ``hop`` 0 answers in the read's place
+with ``0xC0`` and the register's value as the core uses it, and every node
+passes that reply on unchanged, so it arrives at the end of the ring.
+Unlisted bits and addresses outside the map read 0.
+
+#. Write the layer's registers and send the commit, as above.
+#. Offer the flagged descriptor, since the copy waits for it.
+#. Send one read per register, for example ``0x80 0x03`` for the kernel
+   register of the first node.
+#. Take the replies at the end of the ring and compare them. With a 3 x 3
+   kernel active, ``0x80 0x03`` returns ``0xC0 0x12``.
+
+A read for a node waits at that node's head, like a commit, while a commit
+is unacknowledged and while the core is in reset or not yet aligned after a
+reset. It therefore returns the configuration after the copy, and it stops
+the ring meanwhile, every byte behind it included. A read sent before the
+flagged descriptor holds the ring until that descriptor arrives, and a read
+for a node whose core is held in reset holds it until that reset ends, so
+the sequencer reads only nodes whose core runs. A reply whose data byte is
+taken while a core reset is on its way in (from ``rst_n`` falling until 8
+``ring_clk`` cycles after it rises) can carry any value and is read again
+after the reset.
+
+Every node on a ring that carries reads must be of release 1.2 or later,
+because a release 1.1 node takes a reply's second byte as a header. Ops 2
+and 3 are no longer fillers.
+
+Release 1.2 was made as an ECO on the routed top of release 1.1. The ports,
+pins, outline and supply mesh are those of 1.1, and the hand-off views of
+the ECO's top are in ``build/handoff/oxb_top_eco``. The patch adds no
+register, so scan chain 8 keeps 114 flops, as the ECO stage's trace of the
+chain finds, and chains 0 to 7 are unchanged.
+
 Routing layers and the power grid
 =================================
 

@@ -74,3 +74,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 73,oxb_top,"release 1.1 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone (SIGNOFF PASS, whole block 113.76 mW)",+26.6,0.0,+11.4 (fast),,0,0,9559.4 (no taps),57575,1.9,53.64,67168e9,runs/top_signoff.rst
 74,oxb_tile,release 1.1 run: signoff --release on the build of row 72,+32.2,0.0,+9.4 (fast),,0,0,1452.2 (no taps),9483,9.6,,67168e9,runs/tile_signoff.rst
 75,oxb_top,release 1.1 run: signoff --release on the build of row 73,+26.6,0.0,+11.4 (fast),,0,0,9559.4 (no taps),57575,1.9,53.64,67168e9,runs/top_signoff.rst
+76,oxb_top,"rebuild of the 1.1 top from the checkout (make route-top THREADS=8), the ECO's start: DEF SHA-256 cdc7c868... as in the release 1.1 run",+26.6 (1.1 sign-off),0.0,+11.4 (fast),,0,0,9559.4 (no taps),57575,1.9,53.64,66d0368,runs/top_eco.rst
+77,oxb_top_eco,"read-back ECO, first patch: 152 cells added, 78 removed, 276 nets routed (flow figures)",+26.0,0.0,+12.4 (fast),,0,0,,57649,,,724ca4a,runs/top_eco.rst
+78,oxb_top_eco,"read-back ECO with the held-header fix: 152 added, 82 removed, 274 nets routed (flow figures)",+26.0,0.0,+12.4 (fast),,0,0,,57645,,,c28ac53,runs/top_eco.rst
+79,oxb_top_eco,"sign-off of row 78 without the bench groups: all pass but frozen (list of row 77) and goals (no bench figure); nets_rerouted 366, power 113.76 mW",+28.0,0.0,+11.4 (fast),,0,0,9567.8,57645,,53.64,c28ac53,runs/top_eco.rst
