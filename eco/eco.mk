@@ -7,7 +7,7 @@
 # cells, routes the touched nets and fills. flow/final.tcl then writes the final database and GDS.
 
 ECO := $(BUILD)/oxb_top_eco
-ECO_PATCHES := eco/rtl.patch eco/constraints.patch
+ECO_PATCHES := eco/rtl.patch eco/constraints.patch eco/bench.patch
 ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/oxb_top_eco.json)
 
 # Patched copies
@@ -147,7 +147,7 @@ eco-layout-checks: $(ECO)/final.def
 	    CHECK_TOP_DEF=$(ECO)/final.def CHECK_TOP_NETLIST=$(ECO)/final.v CHECK_TOP_SPEF=$(ECO)/9_eco.spef
 eco-checks:
 	@failed=""; \
-	for target in eco-equiv-fault eco-scan-sim eco-reset-check eco-port-check eco-except-check eco-layout-checks; do \
+	for target in eco-bench eco-equiv-fault eco-scan-sim eco-reset-check eco-port-check eco-except-check eco-layout-checks; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: FAIL:$$failed"; exit 1; fi; \
@@ -169,7 +169,7 @@ eco-images: doc/images/oxb_top_eco_closeup.png doc/images/oxb_top_eco_routed.png
 signoff-bench-eco: $(ECO)/src/patched
 	$(SIGNOFF_RUN) signoff/oxb_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/oxb_top_eco.bench
 
-test: eco eco-start-check eco-equiv-fault eco-scan-sim eco-except-check signoff-bench-eco
+test: eco eco-start-check eco-equiv-fault eco-scan-sim eco-except-check eco-bench signoff-bench-eco
 
 # Power of the ECO's top by class, unit, net and bus (as make power-report), from sign-off's power
 # run of the ECO's configuration, beside the 1.1 top's table from build/power/oxb_top.tsv
@@ -183,3 +183,18 @@ eco-power-report: $(POWER_ECO_RUN)/power/instances.tsv
 	python3 scripts/power_report.py --signoff $(POWER_ECO_RUN) --def $(ECO)/final.def \
 	    $(POWER_LEFS) --lef $(BUILD)/oxb_tile/oxb_tile.lef --period-ns $(BENCH_PERIOD) \
 	    --out $(POWER_OUT)/oxb_top_eco.txt --tsv $(POWER_OUT)/oxb_top_eco.tsv
+
+# Every test of the patched bench in the simulator, one run each, and the operand latency, which
+# probes inside the tiles and so runs only here (OXB_TB_PROBE)
+ECO_TESTS := $(TOP_TESTS) read_registers read_unmapped read_pass reply_pass read_commit read_stream \
+    read_backpressure read_ring_reset read_core_reset
+ECO_BENCH = $(ECO_RTL) $(BENCH_MODELS) $(ECO)/src/tb/oxb_top_tb.sv
+
+.PHONY: eco-bench
+eco-bench: $(addprefix $(ECO)/bench/,$(addsuffix .log,$(ECO_TESTS) operand_latency))
+
+$(ECO)/bench/%.log: $(ECO)/src/patched FORCE
+	@mkdir -p $(@D)
+	@status=0; $(call sim_run,oxb_top_tb,$(ECO_BENCH),$(if $(filter operand_latency,$*),OXB_TB_PROBE)) \
+	    +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || status=$$?; \
+	$(call bench_verdict,$@,top 1.2 $*)

@@ -141,24 +141,25 @@ except = [
 
 
 # Faults of the release 1.2 reviews, one for each serious case of the design; they patch the
-# ECO's patched copies in the build folder
+# ECO's patched copies in the build folder. The bench takes at most twelve runs, so the new tests
+# share runs (+test=A+B runs A, resets both domains, then runs B).
 
 # Row 3.1, replies passed on with one hop less, as release 1.1 passed ops 2 and 3
 [[fault]]
 patch = "tests/faults/eco_reply_decremented.patch"
-fails = "bench:run/test=reply_pass"
+fails = "bench:run/test=read_registers+read_unmapped+read_pass+reply_pass"
 
 # Row 3.2, the core takes a discarded commit when it realigns after a reset
 [[fault]]
 patch = "tests/faults/eco_copy_on_realign.patch"
-fails = "bench:run/test=read_core_reset"
+fails = "bench:run/test=read_ring_reset+read_core_reset"
 
 # Row 3.3, a read answered while a commit is unacknowledged
 [[fault]]
 patch = "tests/faults/eco_read_not_held.patch"
-fails = "bench:run/test=read_commit"
+fails = "bench:run/test=read_commit+read_stream+read_backpressure"
 
 # Row 11, a read's data byte dropped once the ring sees the core in reset
 [[fault]]
 patch = "tests/faults/eco_reply_cut_in_core_reset.patch"
-fails = "bench:run/test=read_core_reset"
+fails = "bench:run/test=read_ring_reset+read_core_reset"
