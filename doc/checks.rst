@@ -210,7 +210,22 @@ channels          ``u_tile_2`` moved 12 um east                    channels 13.8
 outline           ``u_tile_1`` turned from ``FS`` to ``N``         ``south_orientation`` 1 not ``MX``, FAIL
 outline           ``u_tile_2`` moved 12 um east                    ``columns_stacked`` 1 column offset, FAIL
 Vt mix            ``SLVT_MAX=4``                                   tile 9.65% and all 6.04% against 4%, FAIL
+eco-start         a start DEF cut off after 1,000 bytes            hash differs from the recorded one, FAIL
+eco-start         ``THREADS=6``, no hash recorded at that count    ``no hash recorded``, FAIL
+eco-except        a removed-cell list with one cell more and the   names listed but not swept, FAIL
+                  last cells missing
 ================= ================================================ ==========================================
+
+Release 1.2 adds the ECO's own checks (``make eco-checks``, part of ``make
+signoff``): the ECO's bench in the simulator with the operand latency,
+equivalence and its fault, the scan shift of every chain, the four-state
+reset check and the port check on the patched RTL, the frozen list
+(``eco-except-check``: the removed cells listed in the ECO's sign-off
+configuration equal those that the patch sweeps), and the checks above on
+the ECO's top (``eco-layout-checks``). The flat timing there reads the
+committed constraints, which differ from the patched copies in a comment
+alone. ``make eco-start-check`` compares the start's DEF hash with
+``runs/eco_start.txt``.
 
 Not run yet: any check on a routed top, since none exists. The flat timing
 and clock figures for sign-off must come from the routed top with extracted

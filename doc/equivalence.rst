@@ -197,6 +197,22 @@ checks still differ in what they read: sign-off's check reads the RTL with
 its own reader and proves those six bits only by simulation, and the
 README lists that.
 
+Release 1.2 ECO
+===============
+
+``make eco-equiv`` proves the read-back ECO in two steps, as the top's
+layout is proved from its base. The patched RTL is proved against its own
+synthesis (job ``equiv_top.yaml``, scan outputs as the RTL has them, 10 s),
+and the ECO's routed netlist against that synthesis register by register
+(job ``equiv_top_layout.yaml``, scan outputs left out of both, 4 s). The
+routed netlist keeps release 1.1's gates outside the ring node, which came
+from another synthesis run and the 1.1 layout's repair, so the second step
+also proves that the patch left every other register's function alone. A
+direct proof of the routed netlist against the patched RTL ended without an
+answer (exit 2, no relation between the registers found), which is why the
+steps are split. ``make eco-equiv-fault`` makes one of the ECO's own AND2
+gates an OR2, and the second step then finds the netlists unequal (exit 1).
+
 What is not covered
 ===================
 

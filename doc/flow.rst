@@ -484,6 +484,38 @@ fills the rows again. Make runs it only when ``8_route.rpt`` shows negative
 slack or router violations, and otherwise passes the routed database on as
 ``9_eco.odb``. The routed tile needs no ECO.
 
+Release 1.2 ECO
+===============
+
+Release 1.2 (configuration read-back) is a functional ECO on the routed top
+of release 1.1, so the 1.1 stages above stay as they are and rebuild the
+ECO's start. ``eco/eco.mk`` applies the patches of ``eco/`` to copies of the
+RTL, bench and constraints in ``build/oxb_top_eco/src``, synthesizes the
+patched RTL with the 1.1 synthesis script and runs
+``scripts/eco_patch.py`` on the routed 1.1 netlist and the new one. That
+script gives each net a signature of its function (drive strength, Vt,
+buffers and inverter pairs left out), finds the compare points of the ring
+node whose signature changed, copies their cones gate by gate while reusing
+every routed net that already has a needed signature, and lists the gates
+left without loads. Its output is a Tcl file of database edits.
+
+``flow/oxb_top/eco.tcl`` reads the routed 1.1 database, records every net's
+pins, starts an incremental global route and applies the edits. Each new
+cell goes to the mean place of the placed cells it connects to, in rounds so
+that gates between new gates follow, and the fill cells within
+``eco_fill_margin`` (4 um, ``flow/oxb_top/eco_settings.tcl``) come out. Every
+other cell is locked, and the legalizer moves only the new ones, by at most
+``eco_max_displacement`` (20 um). Nets whose pins changed lose their wires,
+the global route is brought up to date, and the router routes those nets;
+fill goes back. The stage traces scan chain 8 through the database and
+writes the chain file, and ``flow/final.tcl`` then writes the final files as
+for the other levels. The whole ECO takes under a minute on 8 threads
+(``runs/top_eco.rst``).
+
+The ECO's hand-off views are written by ``flow/views.tcl`` and
+``flow/handoff_sdc.tcl`` unchanged, run from ``build/oxb_top_eco/root``,
+where ``constraints/`` is the patched copy.
+
 Final files and views
 =====================
 

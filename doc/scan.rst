@@ -140,6 +140,12 @@ netlists written afresh, so it adds seconds to CI. The tile's bench was also
 run once in Verilator (two states, random start) on the placed netlist, with
 the same result. The top's was not.
 
+The read-back ECO of release 1.2 adds no register, so its top has the same
+chains. The ECO stage traces chain 8 through the routed database (114 flops)
+and copies chains 0 to 7 from the 1.1 chain file, and ``make eco-scan-sim``
+shifts through all nine chains of the ECO's routed top with the routed tile
+inside: every chain handed back all 64 bits, in 3 s.
+
 Faults
 ------
 
