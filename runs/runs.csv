@@ -78,3 +78,9 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 77,oxb_top_eco,"read-back ECO, first patch: 152 cells added, 78 removed, 276 nets routed (flow figures)",+26.0,0.0,+12.4 (fast),,0,0,,57649,,,724ca4a,runs/top_eco.rst
 78,oxb_top_eco,"read-back ECO with the held-header fix: 152 added, 82 removed, 274 nets routed (flow figures)",+26.0,0.0,+12.4 (fast),,0,0,,57645,,,c28ac53,runs/top_eco.rst
 79,oxb_top_eco,"sign-off of row 78 without the bench groups: all pass but frozen (list of row 77) and goals (no bench figure); nets_rerouted 366, power 113.76 mW",+28.0,0.0,+11.4 (fast),,0,0,9567.8,57645,,53.64,c28ac53,runs/top_eco.rst
+80,oxb_tile,release 1.2 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone (SIGNOFF PASS),+32.2,0.0,+9.4 (fast),,0,0,1452.2 (no taps),9483,9.6,,54617ba,runs/tile_signoff.rst
+81,oxb_top,"release 1.2 run: the 1.1 top (the ECO's start, DEF cdc7c868... as in row 73) in make signoff (SIGNOFF PASS, 113.76 mW)",+26.6,0.0,+11.4 (fast),,0,0,9559.4 (no taps),57575,1.9,53.64,54617ba,runs/top_signoff.rst
+82,oxb_top_eco,"release 1.2 run: the ECO's top in make signoff (30 passed; faults could not copy the project, disk full); 152 added, 82 removed, 366 nets rerouted",+28.0,0.0,+11.4 (fast),,0,0,9567.8 (no taps),57645,1.9,53.64,54617ba,runs/top_signoff.rst
+83,oxb_tile,release 1.2 run: signoff --release on the build of row 80 (SIGNOFF PASS),+32.2,0.0,+9.4 (fast),,0,0,1452.2 (no taps),9483,9.6,,54617ba,runs/tile_signoff.rst
+84,oxb_top,release 1.2 run: signoff --release on the build of row 81 (SIGNOFF PASS),+26.6,0.0,+11.4 (fast),,0,0,9559.4 (no taps),57575,1.9,53.64,54617ba,runs/top_signoff.rst
+85,oxb_top_eco,"release 1.2 run: signoff --release on the build of row 82 (SIGNOFF PASS, frozen 10/10, goals 6/6, faults 4/4)",+28.0,0.0,+11.4 (fast),,0,0,9567.8 (no taps),57645,1.9,53.64,54617ba,runs/top_signoff.rst

@@ -108,3 +108,12 @@ The tile did not change in release 1.1. On a fresh clone of ``67168e9``,
 +32.2 ps, hold +9.4 ps, power 5.01 mW, drop 0.24%), and
 ``signoff run -j 8 signoff/oxb_tile.toml --release`` on that build passed
 (28 passed, record 14 of 14, 215 s).
+
+Release 1.2 run (rows 80 and 83)
+--------------------------------
+
+The tile did not change in release 1.2. On a fresh clone of ``54617ba``,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ended
+``SIGNOFF PASS oxb_tile: 27 passed`` with the same figures, and
+``signoff run -j 8 signoff/oxb_tile.toml --release`` on that build passed
+(28 passed, record 14 of 14, 273 s).

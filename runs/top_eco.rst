@@ -74,7 +74,8 @@ scan chain 8                   114 flops, traced   114
 ============================== =================== =====================
 
 Sign-off figures of the ECO's configuration are in ``runs/top_signoff.rst``
-(section Release 1.2).
+(section Release 1.2 run): SIGNOFF PASS at ``--release``, setup +28.0 ps,
+hold +11.4 ps, 152 cells added, 82 removed, none moved, 366 nets rerouted.
 
 The close-up (``doc/images/oxb_top_eco_closeup.png``) shows the new cells in
 red among the ring node's cells. The legalizer moved 25 of them over up to

@@ -279,3 +279,71 @@ die's 648 windows; the other 518 were not run.
    PASS  faults       13 of 13 items passed, 202 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS oxb_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Release 1.2 run: clean checkout of ``54617ba`` (rows 81, 82, 84 and 85)
+=======================================================================
+
+On a fresh clone of commit ``54617ba`` with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` took 70 minutes 17 seconds.
+It rebuilt the 1.1 top, whose DEF hash equals release 1.1's
+(``make eco-start-check``), applied the read-back ECO and signed off three
+configurations. The 1.1 top ended SIGNOFF PASS as in its own release (30
+passed, faults 13 of 13). The ECO's configuration passed 30 checks and ended
+FAIL on faults alone::
+
+   ERROR faults       0 of 4 items passed, 1 s
+           error eco_copy_on_realign: the project could not be copied: [Errno 28] No space left on device: ...
+
+The disk had filled with old trial layouts. They were deleted, and the
+``--release`` runs that followed on the same build ran every check again.
+The own checks passed: ``checks: PASS`` for the 1.1 top and the ECO's top,
+``eco-start: PASS`` and ``eco-checks: PASS``.
+
+``signoff run -j 8 signoff/oxb_top.toml --release`` (31 minutes 25 seconds)
+ended as in release 1.1::
+
+   PASS  faults       13 of 13 items passed, 209 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS oxb_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+``signoff run -j 8 signoff/oxb_top_eco.toml --release`` (31 minutes 37
+seconds, beside the top's run)::
+
+   PASS  equiv        6 of 6 items passed, 163 s
+   PASS  frozen       10 of 10 items passed, 284 s
+   PASS  bench        16 of 16 items passed, 431 s
+   PASS  gatesim      24 of 24 items passed, 1213 s
+   PASS  drc          3 of 3 items passed, 1654 s
+           note: the deck ran on 130 of the die's 648 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed, 1667 s
+   PASS  mutants      2 of 2 items passed, 1678 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 208 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS oxb_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+============================================ ============================ ============================
+Figure                                       1.1 top (start)              ECO's top
+============================================ ============================ ============================
+setup, func, slow corner                     +26.6 ps                     +28.0 ps
+setup, shift, slow corner                    +598.1 ps                    +453.1 ps (the read-back
+                                                                          sample's 741 ps bound)
+hold, fast corner                            +11.4 ps                     +11.4 ps
+power (typical, ``test=workload``)           113.76 mW                    113.76 mW (top +0.0016 mW)
+drop                                         VDD 1.12%                    VDD 1.12%
+placed cells (top's own)                     57,575                       57,645
+cells added, removed, moved                                               152, 82, 0 (goals 600, 300)
+nets rerouted                                                             366 (goal 2,000)
+frozen                                                                    ports, pins, pin order,
+                                                                          outline, placement (82 listed
+                                                                          removals), clock tree, M8,
+                                                                          V8, M9 unchanged
+============================================ ============================ ============================
+
+The ECO's own checks on the same build gave a flat setup slack of +25.3 ps
+(``wgt_data[234]`` into the weight FIFO, an input port path that the ECO
+does not touch) against +26.4 ps on the 1.1 top, where the worst flat path
+lies inside the tiles. The clock arrival that the port budget counts from is
+the same in both (the hand-off SDC files agree to 0.4 ps on ``ring_clk``
+alone). The 1.1 ps were not traced further. The deck ran on 130 of the die's
+648 windows; the other 518 were not run.

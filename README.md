@@ -13,6 +13,63 @@ own clock writes the configuration. The design holds no SRAM.
 
 ![Routed top: twelve tiles north and south of the spine](doc/images/oxb_top_routed.png)
 
+**Release 1.2** is commit `54617ba`. On a fresh clone of it with an empty
+build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (70 minutes 17
+seconds) rebuilt both levels of release 1.1 to GDS, applied the read-back ECO,
+wrote the hand-off views of both levels and of the ECO's top, ran the whole
+sign-off command at `oxb_tile`, `oxb_top` (the 1.1 top, the ECO's start) and
+`oxb_top_eco`, and the own checks of both tops (all pass). The tile and the
+1.1 top ended SIGNOFF PASS there. The ECO's configuration passed 30 checks and
+failed its faults check only, because the disk ran full while that check
+copied the project (no space left on device). With space freed, `signoff run
+signoff/NAME.toml --release` on that build ended SIGNOFF PASS at all three:
+tile 28 passed, 1.1 top 31 passed (faults 13 of 13, record 18 of 18), ECO's
+top 32 passed (frozen 10 of 10, goals 6 of 6, faults 4 of 4, record 18 of 18)
+(rows 80 to 85, `runs/top_signoff.rst`). `signoff/pending` lists no open
+item. Later commits change only documents and run records, among them
+`runs/signoff.csv` as that run recorded it, and the routed picture of the
+ECO's top. The close-up of the ECO's cells is
+`doc/images/oxb_top_eco_closeup.png`.
+
+Release 1.2 lets the sequencer read each cluster's active configuration back
+over the ring (op 2 reads a register, the node answers in the read's place
+with op 3 and the value as the core uses it, and replies pass every node;
+interface specification, Configuration read-back). It was made as a late
+change to the signed-off block, as a functional ECO on the routed top of
+release 1.1 (`make eco`, `runs/top_eco.rst`):
+
+- The RTL, constraints and scripts of 1.1 are unchanged, so `make` still
+  rebuilds the 1.1 top, whose DEF hash equals that of the 1.1 release run
+  (`runs/eco_start.txt`, `make eco-start-check`). The tile is not touched.
+- The RTL, constraint and bench changes are patches in `eco/`, applied to
+  copies in `build/oxb_top_eco/src`. The RTL patch changes `oxb_ring` alone
+  and adds no register, so scan chain 8 keeps 114 flops.
+- `scripts/eco_patch.py` finds the 30 changed compare points of the ring node
+  by comparing the resynthesized netlist with the routed one, copies their
+  cones while reusing every routed net that already computes a needed
+  signal, and sweeps the dead gates; `flow/oxb_top/eco.tcl` applies that to
+  the routed database, places the new cells beside the ring node and routes
+  only the touched nets. 152 cells added, 82 removed, 366 nets rerouted, no
+  start cell moved (goals 600, 300 and 2,000 in
+  `signoff/oxb_top_eco.toml`, whose `[frozen]` table keeps ports, pins, pin
+  order, outline, placement, clock tree, M8, V8 and M9).
+- The bench patch adds ten tests, written from the specification (reads of
+  every register after random commits, unmapped addresses, reads and
+  replies passing at every hop, a read held behind a pending commit,
+  streams, back-pressure, both resets mid-read, reads in the first cycle
+  after each reset, and the operand latency, 5 cycles). Sign-off takes at
+  most twelve runs, so the ECO's configuration runs the tests in twelve
+  combined runs (`+test=A+B` resets both domains between tests).
+- The bench's `read_commit` found that a header arriving in the ring cycle
+  in which a commit goes on let one more byte in before `ring_in_ready` fell.
+  The ECO's RTL holds it at once. Release 1.1 keeps that slip, which loses
+  nothing.
+
+To build release 1.1 alone, run `make route-tile views-tile route-top
+handoff` on this checkout (the 1.1 top, the ECO's start) and `signoff run
+signoff/oxb_top.toml`, or check out `67168e9` and run `make signoff
+THREADS=8` with an empty build folder.
+
 **Release 1.1** is commit `67168e9`. On a fresh clone of it with an empty
 build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (34 minutes 11 seconds)
 rebuilt both levels to GDS, wrote the hand-off views, ran the whole sign-off
@@ -61,28 +118,35 @@ folder (37 minutes on 8 threads), then `signoff run signoff/NAME.toml
 
 ## Targets and results
 
-Release 1.1's figures come from its release run, release 1.0's from rows 42
-to 45. "Row N" is a row of `runs/runs.csv`; "checks" is `make checks` (the
-project's own scripts, `doc/checks.rst`) in that run.
+Release 1.2's figures come from its release run (rows 80 to 85), for the
+ECO's top (`oxb_top_eco`); the tile is release 1.1's, unchanged. Release
+1.1's come from its release run (rows 72 to 75), and release 1.0's are in
+rows 42 to 45. "Row N" is a row of `runs/runs.csv`; "checks" is `make
+checks` (the project's own scripts, `doc/checks.rst`) in that run, on the
+ECO's top through `make eco-layout-checks`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Run |
+| Target | Limit | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
-| Core clock, slow corner (SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty) | 741 ps, setup slack >= 0 | tile +32.2 ps, top +21.7 ps, flat +14.5 ps | tile +32.2 ps, top +26.6 ps, flat +26.4 ps | sign-off, checks |
-| Hold, fast corner | >= 0 | tile +9.4 ps, top +8.7 ps, flat +6.5 ps | tile +9.4 ps, top +11.4 ps, flat +9.8 ps | sign-off, checks |
-| Shift mode (10 ns) | slack >= 0 | top setup +596.0 ps; flat setup +594.3 ps, hold +6.5 ps | flat setup +597.0 ps, hold +9.8 ps | sign-off, checks |
-| Clock insertion delay, flat over every flop | <= 650 ps | 392.6 ps (slow), 246.7 ps (fast) | 372.1 ps (slow), 233.6 ps (fast) | checks |
-| Clock skew, flat over every flop | <= 120 ps | 39.3 ps (slow), 24.3 ps (fast) | 40.9 ps (slow), 26.0 ps (fast) over 32,588 registers | checks |
-| Sustained throughput, dilation-2 and stride-2 3x3 mix | >= 85% (goal `bench_sustained_pct`) | 98.7% (7,148 cycles) | 98.7% (7,148 cycles, unchanged) | sign-off bench, `test=workload` |
-| Read data to operand register | <= 6 cycles | 5 register stages (R0 to R4); the bench measures read data to the first partial-sum beat, 11 cycles | the same, 11 cycles | sign-off bench, `test=latency` |
+| Core clock, slow corner (SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty) | 741 ps, setup slack >= 0 | tile +32.2 ps, top +26.6 ps, flat +26.4 ps | tile +32.2 ps, top +28.0 ps, flat +25.3 ps | sign-off, checks |
+| Hold, fast corner | >= 0 | tile +9.4 ps, top +11.4 ps, flat +9.8 ps | tile +9.4 ps, top +11.4 ps, flat +9.8 ps | sign-off, checks |
+| Shift mode (10 ns) | slack >= 0 | top setup +598.1 ps; flat setup +597.0 ps, hold +9.8 ps | top setup +453.1 ps (the read-back crossing's 741 ps bound); flat setup +442.6 ps, hold +9.8 ps | sign-off, checks |
+| Clock insertion delay, flat over every flop | <= 650 ps | 372.1 ps (slow), 233.6 ps (fast) | 372.1 ps (slow), 233.6 ps (fast) | checks |
+| Clock skew, flat over every flop | <= 120 ps | 40.9 ps (slow), 26.0 ps (fast) over 32,588 registers | 40.9 ps (slow), 26.0 ps (fast); `ring_clk` 65.7 ps, 36.1 ps | checks |
+| Sustained throughput, dilation-2 and stride-2 3x3 mix | >= 85% (goal `bench_sustained_pct`) | 98.7% (7,148 cycles) | 98.7% (7,148 cycles) | sign-off bench, `test=workload` |
+| Read data to operand register | <= 6 cycles | 5 register stages (R0 to R4); read data to the first partial-sum beat, 11 cycles | 5 cycles measured at the operand register of every column (38 loads, `test=operand_latency`); 11 to the first partial-sum beat | `make eco-bench`, sign-off bench |
 | Grant and replay-mask update | 1 cycle | 1 cycle, loop +27.4 ps in synthesis of the table alone | unchanged RTL | row 15 |
-| SLVT share | <= 28% of cells | tile 9.65%, top 2.69%, all 7.27% of 172,941 | tile 9.65%, top 1.87%, all 7.03% of 171,371 | checks |
+| SLVT share | <= 28% of cells | tile 9.65%, top 1.87%, all 7.03% of 171,371 | tile 9.65%, top 1.86%, all 7.03% of 171,441 | checks |
 | Tile utilization | 68% | 68.09% | 68.09% (tile unchanged) | tile sign-off, checks |
-| Channels between tiles | <= 12 um | 1.98 to 2.12 um | 1.98 to 2.12 um, no cells in them | checks |
-| Outline | 2:1 rectangle | 354.08 x 177.12 um | unchanged | checks |
+| Channels between tiles | <= 12 um | 1.98 to 2.12 um, no cells in them | unchanged | checks |
+| Outline | 2:1 rectangle | 354.08 x 177.12 um | unchanged (frozen) | checks, frozen |
 | Die area (locked goals) | tile <= 2,280 um², top <= 62,715 um² | 2,279.5 um², 62,714.3 um² | unchanged | sign-off |
-| Static IR drop | tile 1%, top 2% | tile 0.24%, top 1.55% | tile 0.24%, top 1.12% | sign-off |
-| Power, `test=workload` at the typical corner | at most 114 mW (goal from 1.1) | 123.9 mW (tiles 60.1, top 63.8) | 113.76 mW (tiles 60.1, top 53.64) | sign-off |
-| Placed cells | about 173,000 | 172,941 (12 x 9,483 + 59,145) | 171,371 (12 x 9,483 + 57,575) | checks |
+| Static IR drop | tile 1%, top 2% | tile 0.24%, top 1.12% | tile 0.24%, top 1.12% | sign-off |
+| Power, `test=workload` at the typical corner | at most 114 mW (goal from 1.1) | 113.76 mW (tiles 60.13, top 53.64) | 113.76 mW (top 53.640, +0.0016 mW) | sign-off, `make eco-power-report` |
+| Placed cells | about 173,000 | 171,371 (12 x 9,483 + 57,575) | 171,441 (12 x 9,483 + 57,645) | checks |
+| ECO: cells added, removed, moved | at most 600 and 300 (the ECO's goals) | | 152 added, 82 removed (of the ring node's 185 cone cells), 0 start cells moved | sign-off frozen and goals |
+| ECO: nets rerouted | at most 2,000 | | 366 (274 touched nets routed again) | sign-off frozen and goals |
+| ECO: frozen | ports, pins, pin order, outline, placement, clock tree, M8, V8, M9 | | all unchanged, 82 listed removals | sign-off frozen |
+| ECO: start | the 1.1 layout | | DEF SHA-256 `cdc7c868...` as release 1.1's | `make eco-start-check` |
 
 The plan's first estimate was about 330,000 cells. The tile synthesizes to
 under a third of the 25,000 cells first estimated for it, and `OC` = 4 is
@@ -96,7 +160,41 @@ command compares with each later run.
 ## What is open
 
 Nothing is on the pending list. These are the known weaknesses, each with
-its figure and where it is recorded:
+its figure and where it is recorded. Those of release 1.2 come first.
+
+- Design review case 12 (scan after the ECO) has no fault planted in the
+  ECO's sign-off configuration. The shift simulation through all nine
+  chains of the ECO's top runs in CI and in `make signoff`, and `make
+  scan-sim-fault` shows it failing on a cut chain. Case 10 has none either;
+  the frozen check and the goals fail on their own figures.
+- `scripts/eco_patch.py` compares only the ring node and the ring ports. The
+  RTL patch changes nothing else, and the equivalence runs prove every other
+  register unchanged, but a wider change would need a wider scope.
+- The flat timing check of the ECO's top reads the committed constraints,
+  which differ from the patched copies in a comment alone.
+- The read-back sample (`u_config.cfg_q` to `u_ring.out_data_q`) is now the
+  worst shift-mode setup path, +453.1 ps on its 741 ps bound (1.1: +598.1 ps
+  on another path).
+- The operand latency (5 cycles) is measured only outside sign-off, since
+  its probe reaches inside the tiles (`make eco-bench`). It matches loads by
+  value, so a word loaded twice in a row counts once, and padding is not
+  measured.
+- The release 1.2 bench runs its tests in twelve combined runs, the most
+  that sign-off takes. A test later in a run sees another random stream and
+  clock phase than alone, and a stall ends the whole run. Bank requests of
+  the bench's own read-back windows are not compared (only their sums), and
+  those windows cover output rows 0 to 3. The undefined data byte of review
+  case 11 cannot be produced in simulation, so the bench checks only the
+  reply's framing there. Not tried: a read behind a commit sent during a
+  core reset, a core reset that meets a read while a window runs, and a held
+  read cut by a core reset while a commit is pending. The existing `random`
+  and `ring_reset` tests read only unmapped addresses.
+- A read for a node whose core is held in reset stops the ring until that
+  reset ends (review row 3.5). The plan holds a read like a commit, and the
+  specification tells the sequencer not to read such a node.
+- Release 1.1, which stays as built, lets one more byte in behind a write
+  header that arrives in the ring cycle in which a commit goes on; nothing is
+  lost. Release 1.2's ring holds it at once.
 
 - Hold margins stay near 10 ps at the fast corner (release 1.1: top
   +11.4 ps in sign-off, +9.8 ps flat). The top has 4,926 hold cells
@@ -151,16 +249,21 @@ command's design, bench, coverage and mutant checks at both levels, builds
 both levels at full size through detailed routing, runs the sign-off
 command's early checks on each placed DEF, checks the placed design against
 the floorplan and scan targets, proves the last netlist of each level equal
-to the RTL and shifts a pattern through every scan chain. CI runs it through
-`.ci/run`, which took 11 minutes 23 seconds (`make test` 683 s) on a clean
-checkout of commit `7a9ebd4` with an empty HOME, while a release run shared
-the machine. It leaves out the sign-off command's layout checks and the
-faults, which `make signoff` runs.
+to the RTL and shifts a pattern through every scan chain. For release 1.2
+it also runs the ECO on the routed 1.1 top, checks the start's DEF hash,
+proves the ECO in two equivalence steps (and sees its fault found), shifts
+through every chain of the ECO's top, checks the frozen list, runs the
+ECO's bench in the simulator and the sign-off command's lock, design and
+bench checks on the ECO's configuration. CI runs it through `.ci/run`, which
+took 14 minutes 40 seconds (`make test` 880 s) on a clean checkout of commit `54617ba` with an empty HOME,
+while the release run shared the machine. It leaves out the sign-off
+command's layout checks and the faults, which `make signoff` runs.
 
 The sign-off command's faults check puts each serious case of the design
 review back into a copy of the design (`tests/faults/`, one patch each) and
-runs the bench run or own check that must then fail. All thirteen are
-caught (`doc/design_review.rst` names the fault beside each case).
+runs the bench run or own check that must then fail. All thirteen of the
+top's are caught, and the four of the ECO's configuration
+(`doc/design_review.rst` names the fault beside each case).
 
 Other targets: `make bench` (both testbenches in the simulator),
 `make bench-verilator`, `make bench-oc2`, `make route-proof`, `make model`
@@ -169,11 +272,15 @@ Other targets: `make bench` (both testbenches in the simulator),
 `make check-floorplan`, `make checks` (flat timing, clock, utilization,
 channels, outline, Vt), `make reset-check`, `make equiv`, `make scan-sim`,
 `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
-`build/handoff`, `doc/integration.rst`), and `make signoff`, which rebuilds
-both levels from scratch to GDS, writes the hand-off views, runs the
-sign-off command at both levels and then the own checks (37 minutes on 8
-threads; pass `SIGNOFF_FLAGS=--record` to record the figures). A release then
-runs `signoff run signoff/NAME.toml --release` at both levels. Further
+`build/handoff`, `doc/integration.rst`), `make eco` (the read-back ECO on
+the routed 1.1 top), `make eco-handoff`, `make eco-checks`, `make
+eco-bench`, `make eco-power-report`, and `make signoff`, which rebuilds both
+levels from scratch to GDS, applies the ECO, writes the hand-off views of
+both levels and of the ECO's top, runs the sign-off command at `oxb_tile`,
+`oxb_top` (the 1.1 top) and `oxb_top_eco`, and then the own checks of both
+tops (70 minutes on 8 threads; pass `SIGNOFF_FLAGS=--record` to record the
+figures). A release then runs `signoff run signoff/NAME.toml --release` at
+all three. Further
 targets: `make port-check`, `make hold-report` (the top's hold cells by
 class and by launching and capturing module), `make power-report` (power of
 both levels by class, unit, net and bus, `runs/top_power.rst`). `make help` lists them all.
@@ -182,7 +289,8 @@ both levels by class, unit, net and bus, `runs/top_power.rst`). `make help` list
 
 `make handoff` (part of `make signoff`) writes the views that chip
 integration takes over into `build/handoff/oxb_tile` and
-`build/handoff/oxb_top`: GDS, LEF, Liberty at the slow, typical and fast
+`build/handoff/oxb_top` (release 1.1's top), and `make eco-handoff` those of
+release 1.2's top into `build/handoff/oxb_top_eco`: GDS, LEF, Liberty at the slow, typical and fast
 corners, the netlist, SPEF at each corner, stand-alone SDC files of each
 mode at each corner (each clock arrival written as its figure), the tile's
 pin order, and a `MANIFEST` with each file's SHA-256, the commit and the run.
@@ -208,6 +316,7 @@ sign-off does, and `rumur` (Debian) runs the model checks.
 | `tests/cases/` | generated vectors and their generator |
 | `doc/` | specification (`plan.rst`), interface, design review, flow |
 | `constraints/` | SDC by level and mode |
+| `eco/` | release 1.2: the ECO's RTL, constraint and bench patches and its make include |
 | `flow/` | layout stages and settings |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table and run records |
