@@ -221,6 +221,25 @@ the ECO's top are in ``build/handoff/oxb_top_eco``. The patch adds no
 register, so scan chain 8 keeps 114 flops, as the ECO stage's trace of the
 chain finds, and chains 0 to 7 are unchanged.
 
+The ECO's top, measured in the release 1.2 run (``make eco-layout-checks``),
+has the ``clk`` arrivals, insertion and skew of the tables above. Only the
+ring's figures moved, by less than 1 ps:
+
+================ ======== =========== ================= =================
+Figure           Clock    Registers   Slow (ps)         Fast (ps)
+================ ======== =========== ================= =================
+ring in          ring_clk 24          71.1 (40.8 to     40.4 (23.3 to
+                                      86.5)             49.0)
+ring out         ring_clk 10          78.5 (40.9 to     44.4 (23.4 to
+                                      88.0)             49.7)
+clock pin        ring_clk 120         insertion 106.5,  insertion 59.4,
+                                      skew 65.7         skew 36.1
+================ ======== =========== ================= =================
+
+The ECO's hand-off SDC files carry these arrivals. Its power on the workload
+is 113.76 mW for the block, as in release 1.1 (the top's own cells take
+0.0016 mW more), and its static drop is 1.12%.
+
 Routing layers and the power grid
 =================================
 
