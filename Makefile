@@ -31,12 +31,12 @@ TOP_RTL := $(call design_files,oxb_top)
 .PHONY: help
 help:
 	@echo "models:     model model-faults route-proof route-proof-broken"
-	@echo "benches:    bench bench-verilator bench-oc2 reset-check port-check"
+	@echo "benches:    bench bench-probe bench-verilator bench-oc2 reset-check port-check"
 	@echo "synthesis:  synth-tile synth-top synth-request-table"
 	@echo "layout:     place-tile place-top route-tile views-tile route-top clock-top images"
 	@echo "hand-off:   handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, in build/handoff)"
 	@echo "checks:     early check-floorplan checks hold-report equiv equiv-fault scan-sim scan-sim-fault"
-	@echo "release 1.2: eco (read-back ECO on the routed 1.1 top) eco-handoff eco-checks eco-images"
+	@echo "releases:   start (release 1.2 built from its commit) fold-diff"
 	@echo "power:      power-report (power by class, unit, net and bus at both levels, from sign-off's power runs)"
 	@echo "            test (what CI runs)"
 	@echo "            signoff (both levels from scratch to GDS, hand-off views, the sign-off command, checks)"
@@ -169,20 +169,17 @@ test: port-check signoff-bench-tile signoff-bench-top place-tile ci-route-tile p
 
 ci: test
 
-# Every level rebuilt to GDS, release 1.1's top included, the read-back ECO on it, the hand-off
-# views, every check of the sign-off command at the tile, the 1.1 top and the ECO's top
-# (SIGNOFF_FLAGS=--record records their figures), then the project's own checks of both tops.
-# All run even when one fails, and the target fails if any did; SIGNOFF OPEN passes here, and
-# only SIGNOFF PASS is signed off.
+# Both levels rebuilt to GDS, the hand-off views, every check of the sign-off command at both
+# levels (SIGNOFF_FLAGS=--record records their figures), then the project's own checks. All run
+# even when one fails, and the target fails if any did; SIGNOFF OPEN passes here, and only
+# SIGNOFF PASS is signed off.
 SIGNOFF_FLAGS ?=
-signoff: route-tile views-tile route-top handoff eco eco-handoff eco-images
+signoff: route-tile views-tile route-top handoff
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_tile.toml || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_top.toml || status=1; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_top_eco.toml || status=1; \
 	$(MAKE) --no-print-directory checks THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-start-check eco-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-# Release 1.2: the read-back ECO on the routed 1.1 top
-include eco/eco.mk
+# Earlier releases, built from their own commits
+include scripts/start.mk

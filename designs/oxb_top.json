@@ -50,15 +50,15 @@
       "+test=workload",
       "+test=random",
       "+test=backpressure",
-      "+test=depth",
+      "+test=depth+grant",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=commit",
-      "+test=grant",
-      "+test=latency",
-      "+test=skew_half",
-      "+test=reset_writes",
-      "+test=ring_race"
+      "+test=latency+skew_half",
+      "+test=reset_writes+ring_race",
+      "+test=read_registers+read_unmapped+read_pass+reply_pass",
+      "+test=read_commit+read_stream+read_backpressure",
+      "+test=read_ring_reset+read_core_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,8 +11,10 @@ before the RTL patch by a reviewer who had only the requirements and the
 specification. Each serious case also has a fault: a patch under
 ``tests/faults/`` that puts the failing behaviour back into a copy of the
 design, and the bench run or own check that must then fail (the
-``[[fault]]`` entries of the top's sign-off configuration, or of the ECO's
-for rows 3.x and 11, run by the sign-off command's faults check). The model
+``[[fault]]`` entries of the top's sign-off configuration, seventeen since
+release 1.3 folded the read-back into the RTL, run by the sign-off command's
+faults check). Rows 13 to 16 come from the review of the release 1.3 plan
+(the fold, and spare cells in a base-layer re-layout). The model
 checks (``make model``) cover the request table's grant, merge and replay
 rules only, not the commit handshake. Top bench
 runs are named by their ``test=`` plusarg and tile bench runs by ``tile``
@@ -50,7 +52,8 @@ before it.
        multicast that the network cannot carry is shown in the interface
        specification. The narrower rule stays as the fallback if the count
        misses the grant-loop budget.
-     - ``test=grant``, ``make route-proof``, ``make model``
+     - ``test=grant`` (sign-off run ``depth+grant``), ``make route-proof``,
+       ``make model``
      - ``narrow_merge``
    * - 3
      - After one commit the request toggle and the core's copy are both 1.
@@ -170,8 +173,9 @@ before it.
        asserts at least one full ``ring_clk`` cycle before the shadow
        registers and the request toggle are cleared.
      - ``test=ring_reset`` (reset during a pending commit) and
-       ``test=ring_race``, which offers the flagged descriptor at twenty
-       offsets after the ring reset while a commit is pending
+       ``test=ring_race`` (sign-off run ``reset_writes+ring_race``), which
+       offers the flagged descriptor at twenty offsets after the ring reset
+       while a commit is pending
      - ``ring_indication_late``
    * - 2.5
      - A stride-2 layer reads input rows two apart in a wrapped window, so
@@ -181,7 +185,8 @@ before it.
      - serious
      - The ``skew_half`` bit makes the row term ``skew * floor(y/2)``. With
        an odd skew such as 5 both widths reach 100%.
-     - ``test=skew_half``, ``test=workload``, the skew table
+     - ``test=skew_half`` (sign-off run ``latency+skew_half``),
+       ``test=workload``, the skew table
      - ``skew_half_ignored``
    * - 10
      - Answering a read changes ``pop`` and ``write`` in the ring node, and
@@ -199,6 +204,8 @@ before it.
        ``make eco-except-check``
      - none planted. The frozen check and the goals fail on their own
        figures, and ``eco-except-check`` was seen to fail on a wrong list.
+       The case belongs to release 1.2's ECO; release 1.3 lays the top out
+       anew from the folded RTL.
    * - 11
      - A reply header has left, ``ring_out_ready`` is low and the address
        byte waits. ``rst_n`` clears the active registers on one core edge
@@ -212,7 +219,7 @@ before it.
        reply's framing.
      - ``test=read_core_reset`` accepts any data byte there and checks the
        framing
-     - ``eco_reply_cut_in_core_reset``
+     - ``reply_cut_in_core_reset``
    * - 12
      - The ECO rewires scan inputs and sweeps gates in a database with nine
        chains, and a shift simulation of the ring chain alone would miss a
@@ -221,8 +228,9 @@ before it.
      - The shift simulation runs through every chain of the ECO's netlist,
        and the ECO stage traces chain 8 and writes its length into the
        chain file (114, since the patch adds no register).
-     - ``make eco-scan-sim``, in CI and in ``make signoff``
-     - none planted in the ECO's configuration, which is open.
+     - ``make eco-scan-sim`` in release 1.2; from release 1.3 on,
+       ``make scan-sim`` through every chain of the re-laid top
+     - none planted in the sign-off configuration, which is open.
        ``make scan-sim-fault`` shows the shift simulation failing on a
        chain with one flop cut out.
    * - 3.1
@@ -233,7 +241,7 @@ before it.
      - Reads may be sent only on a ring whose nodes all handle ops 2 and 3
        as specified. Replies pass every node unchanged at any ``hop``.
      - ``test=reply_pass``, ``test=read_pass``
-     - ``eco_reply_decremented``
+     - ``reply_decremented``
    * - 3.2
      - A core reset discards a pending commit, which is never acknowledged,
        so a write or read held behind it reads as held for good, and a read
@@ -243,7 +251,7 @@ before it.
        core's realignment as the acknowledge, a held write goes on, and a
        held read returns the defaults.
      - ``test=read_core_reset``
-     - ``eco_copy_on_realign``
+     - ``copy_on_realign``
    * - 3.3
      - The reply header was said to leave when the read's header is taken,
        so a held read could leave ``0xC0`` alone on the ring for as long as
@@ -253,7 +261,7 @@ before it.
        ends, and the hold conditions are tested only while the header
        waits at the head.
      - ``test=read_commit``
-     - ``eco_read_not_held``
+     - ``read_not_held``
    * - 3.4
      - The window of an undefined data byte was given in terms that no port
        shows.
@@ -279,3 +287,20 @@ before it.
        and the first byte after each reset.
      - ``test=read_ring_reset``, ``test=read_core_reset``
      - none
+   * - 16
+     - With the read-back in ``rtl/``, two faults of release 1.1 (rows 2.2
+       and 4) no longer apply to the ring node, the four faults of release
+       1.2 patch copies in the build folder that the bench no longer
+       reads, the combined runs of release 1.2 replace run names that
+       faults name (``grant``, ``skew_half``, ``ring_race``), and the
+       read-back crossing is only in the ECO's configuration. Release
+       sign-off fails on faults and crossings.
+     - serious
+     - The fold merges the configurations: the top's design file takes
+       release 1.2's twelve runs, and its sign-off configuration the
+       read-back crossing and all seventeen faults, the two ring faults
+       rebased on the new ring node, the four read-back faults pointed at
+       ``rtl/``, every ``fails`` naming a run that exists.
+     - sign-off ``--only faults,crossings`` on the first build of the
+       folded design, then faults 17 of 17 at release
+     - the seventeen faults themselves

@@ -85,7 +85,8 @@ module oxb_top
     .shadow        (shadow),
     .req_toggle    (req_toggle),
     .ack_toggle    (ack_toggle),
-    .core_ready    (core_ready)
+    .core_ready    (core_ready),
+    .active        (cfg)
   );
 
   oxb_config u_config (

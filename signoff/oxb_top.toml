@@ -66,6 +66,15 @@ scheme = "qualified"
 from = ["u_ring.in_width_q", "u_ring.in_height_q", "u_ring.out_width_q", "u_ring.kernel_q", "u_ring.step_q", "u_ring.pad_q", "u_ring.groups_q", "u_ring.skew_q", "u_ring.row_base_q", "u_ring.row_pitch_q"]
 reason = "shadow configuration, copied in one core cycle behind the synchronized commit request"
 
+# A read waits at the ring's head until the synchronized acknowledge shows no commit pending and the
+# core ready, and the output register's clock gate opens only then, so the active configuration is
+# still while it is sampled. Only a core reset clears it meanwhile, which the interface specifies.
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.cfg_q"]
+to = ["u_ring.out_data_q"]
+reason = "active configuration sampled for a read-back, behind the synchronized acknowledge and core-ready indication"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -84,7 +93,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the top's own flops join the tile chains after global placement"
 
-# Release 1.1: the block's power on the workload, the twelve tiles by their own runs included
+# The project's power goal on the workload, the twelve tiles by their own runs included
 [[goal]]
 figure = "power_mw"
 max = 114.0
@@ -99,7 +108,7 @@ fails = "bench:run/test=workload"
 # Row 2, the one-word-per-quad merge rule in place of the delivery count
 [[fault]]
 patch = "tests/faults/narrow_merge.patch"
-fails = "bench:run/test=grant"
+fails = "bench:run/test=depth+grant"
 
 # Row 2.1, a ring reset alone leaves the core's toggles as they were
 [[fault]]
@@ -119,7 +128,7 @@ fails = "bench:run/test=core_reset"
 # Row 2.5, skew_half ignored by the address generators
 [[fault]]
 patch = "tests/faults/skew_half_ignored.patch"
-fails = "bench:run/test=skew_half"
+fails = "bench:run/test=latency+skew_half"
 
 # Row 6, psum_first one beat late
 [[fault]]
@@ -151,7 +160,7 @@ says = "FAIL  top OC=2 random"
 # Row 2.4, ring-reset indication asserting with the shadow clear
 [[fault]]
 patch = "tests/faults/ring_indication_late.patch"
-fails = "bench:run/test=ring_race"
+fails = "bench:run/test=reset_writes+ring_race"
 
 # Row 7, the weight port narrowed to 64 x OC bits. No simulation sees it, since the block
 # uses only the low 64 x OC bits, so the port check catches it.
@@ -160,3 +169,26 @@ name = "oc2_narrow_weights"
 patch = "tests/faults/oc2_narrow_weights.patch"
 command = "make port-check"
 says = "FAIL  OC=2 wgt_data"
+
+# Faults of the read-back's reviews (rows 3.1 to 3.3 and 11). The bench takes at most twelve runs, so
+# tests share runs (+test=A+B runs A, resets both domains, then runs B).
+
+# Row 3.1, replies passed on with one hop less, as release 1.1 passed ops 2 and 3
+[[fault]]
+patch = "tests/faults/reply_decremented.patch"
+fails = "bench:run/test=read_registers+read_unmapped+read_pass+reply_pass"
+
+# Row 3.2, the core takes a discarded commit when it realigns after a reset
+[[fault]]
+patch = "tests/faults/copy_on_realign.patch"
+fails = "bench:run/test=read_ring_reset+read_core_reset"
+
+# Row 3.3, a read answered while a commit is unacknowledged
+[[fault]]
+patch = "tests/faults/read_not_held.patch"
+fails = "bench:run/test=read_commit+read_stream+read_backpressure"
+
+# Row 11, a read's data byte dropped once the ring sees the core in reset
+[[fault]]
+patch = "tests/faults/reply_cut_in_core_reset.patch"
+fails = "bench:run/test=read_ring_reset+read_core_reset"

@@ -3,7 +3,10 @@
 BENCH_DIR := build/bench
 BENCH_PERIOD := 0.741
 TILE_TESTS := mac_random depth timing reset
-TOP_TESTS := workload random backpressure depth core_reset ring_reset commit grant latency skew_half reset_writes ring_race
+TOP_TESTS := workload random backpressure depth core_reset ring_reset commit grant latency skew_half reset_writes ring_race \
+    read_registers read_unmapped read_pass reply_pass read_commit read_stream read_backpressure read_ring_reset read_core_reset
+# The operand latency probes inside the tiles (OXB_TB_PROBE), so it runs here and not in sign-off.
+PROBE_TESTS := operand_latency
 OC2_TESTS := random
 
 # RTL lists are the design files that sign-off reads
@@ -31,13 +34,16 @@ endef
 vectors:
 	python3 tests/cases/generate.py
 
-bench: bench-tile bench-top
+bench: bench-tile bench-top bench-probe
 
 bench-tile: $(addprefix $(BENCH_DIR)/sim/tile.,$(addsuffix .log,$(TILE_TESTS)))
 
 bench-top: $(addprefix $(BENCH_DIR)/sim/top.,$(addsuffix .log,$(TOP_TESTS)))
 
 bench-oc2: $(addprefix $(BENCH_DIR)/sim/oc2.,$(addsuffix .log,$(OC2_TESTS)))
+
+.PHONY: bench-probe
+bench-probe: $(addprefix $(BENCH_DIR)/sim/probe.,$(addsuffix .log,$(PROBE_TESTS)))
 
 $(BENCH_DIR)/sim/tile.%.log: FORCE
 	@mkdir -p $(@D)
@@ -48,6 +54,11 @@ $(BENCH_DIR)/sim/top.%.log: FORCE
 	@mkdir -p $(@D)
 	@status=0; $(call sim_run,oxb_top_tb,$(TOP_BENCH)) +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || status=$$?; \
 	$(call bench_verdict,$@,top $*)
+
+$(BENCH_DIR)/sim/probe.%.log: FORCE
+	@mkdir -p $(@D)
+	@status=0; $(call sim_run,oxb_top_tb,$(TOP_BENCH),OXB_TB_PROBE) +test=$* +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || status=$$?; \
+	$(call bench_verdict,$@,top probe $*)
 
 $(BENCH_DIR)/sim/oc2.%.log: FORCE
 	@mkdir -p $(@D)

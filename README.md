@@ -13,6 +13,24 @@ own clock writes the configuration. The design holds no SRAM.
 
 ![Routed top: twelve tiles north and south of the spine](doc/images/oxb_top_routed.png)
 
+**Release 1.3 in progress.** Release 1.3 is a base-layer re-layout with spare
+cells. Its first step, the fold, is in: `rtl/`, `tb/oxb_top_tb.sv` and
+`constraints/` are release 1.2's patched copies (`make fold-diff` compares
+them with those of a build of `54617ba`, `runs/fold_diff.txt`), the top's
+design file takes release 1.2's twelve bench runs, and its sign-off
+configuration the read-back crossing and all seventeen faults. The ECO
+machinery of release 1.2 (`eco/`, the ECO's design file and sign-off
+configuration) has left the head. Until release 1.3 is signed off, what
+`make` builds from this checkout is not a signed-off layout.
+
+**Building earlier releases.** Each release builds from its own commit: in
+a fresh clone, check out `a94a754` (1.0), `67168e9` (1.1) or `54617ba` (1.2),
+run `make signoff THREADS=8` with an empty build folder, then `signoff run
+signoff/NAME.toml --release` at each level (`oxb_top_eco` too for 1.2).
+`make start THREADS=8` builds release 1.2's layout of both levels from its
+commit in a worktree under `build/start_1.2`, and `make start-check` compares
+its DEFs with the hashes of two earlier builds (`runs/start_1.2.txt`).
+
 **Release 1.2** is commit `54617ba`. On a fresh clone of it with an empty
 build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (70 minutes 17
 seconds) rebuilt both levels of release 1.1 to GDS, applied the read-back ECO,
@@ -64,11 +82,6 @@ release 1.1 (`make eco`, `runs/top_eco.rst`):
   in which a commit goes on let one more byte in before `ring_in_ready` fell.
   The ECO's RTL holds it at once. Release 1.1 keeps that slip, which loses
   nothing.
-
-To build release 1.1 alone, run `make route-tile views-tile route-top
-handoff` on this checkout (the 1.1 top, the ECO's start) and `signoff run
-signoff/oxb_top.toml`, or check out `67168e9` and run `make signoff
-THREADS=8` with an empty build folder.
 
 **Release 1.1** is commit `67168e9`. On a fresh clone of it with an empty
 build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (34 minutes 11 seconds)
