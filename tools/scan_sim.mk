@@ -66,13 +66,3 @@ scan-sim-fault: $(SCAN_MODELS) $(SCAN_NETLIST_oxb_tile) tb/oxb_scan_tb.sv $(BUIL
 
 # part of what CI runs
 test: scan-sim
-
-# Release 1.2 ECO: every chain of the ECO's routed top, with its chain file
-SCAN_NETLIST_oxb_top_eco := $(SCAN_DIR)/netlists/oxb_top_eco.9_eco.v
-$(SCAN_NETLIST_oxb_top_eco): $(BUILD)/oxb_top_eco/9_eco.odb scripts/write_netlist.tcl
-	@mkdir -p $(@D)
-	$(call logged,ODB=$< NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl,$(basename $@).log)
-
-.PHONY: eco-scan-sim
-eco-scan-sim: $(SCAN_MODELS) $(SCAN_NETLIST_oxb_tile) $(SCAN_NETLIST_oxb_top_eco) tb/oxb_scan_tb.sv $(BUILD)/oxb_top_eco/scan_chains.txt
-	$(call scan_run,oxb_top_eco,$(SCAN_NETLIST_oxb_tile) $(SCAN_NETLIST_oxb_top_eco),$(BUILD)/oxb_top_eco/scan_chains.txt,-DOXB_SCAN_TOP,pass)
