@@ -12,6 +12,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/reset_check.mk
 -include scripts/power.mk
+-include scripts/spares.mk
 -include tools/equiv.mk
 -include tools/scan_sim.mk
 
@@ -105,22 +106,26 @@ $(eval $(call layout_stage,oxb_tile,1_floorplan,flow/oxb_tile/floorplan.tcl,$(TI
 $(eval $(call layout_stage,oxb_tile,2_pdn,flow/oxb_tile/pdn.tcl,$(TILE)/1_floorplan.odb,))
 $(eval $(call layout_stage,oxb_tile,3_scan_swap,flow/scan_swap.tcl,$(TILE)/2_pdn.odb,))
 $(eval $(call layout_stage,oxb_tile,4_global,flow/global_place.tcl,$(TILE)/3_scan_swap.odb,constraints/oxb_tile.func.sdc))
-$(eval $(call layout_stage,oxb_tile,5_scan_stitch,flow/scan_stitch.tcl,$(TILE)/4_global.odb,))
+$(eval $(call layout_stage,oxb_tile,4_spares,flow/spares.tcl,$(TILE)/4_global.odb,))
+$(eval $(call layout_stage,oxb_tile,5_scan_stitch,flow/scan_stitch.tcl,$(TILE)/4_spares.odb,))
 $(eval $(call layout_stage,oxb_tile,6_place,flow/place.tcl,$(TILE)/5_scan_stitch.odb,constraints/oxb_tile.func.sdc))
 
 $(eval $(call layout_stage,oxb_top,1_floorplan,flow/oxb_top/floorplan.tcl,$(TOP)/synth.v $(TILE)/oxb_tile.lef,constraints/oxb_top.func.sdc))
 $(eval $(call layout_stage,oxb_top,2_pdn,flow/oxb_top/pdn.tcl,$(TOP)/1_floorplan.odb,))
 $(eval $(call layout_stage,oxb_top,3_scan_swap,flow/scan_swap.tcl,$(TOP)/2_pdn.odb,))
 $(eval $(call layout_stage,oxb_top,4_global,flow/global_place.tcl,$(TOP)/3_scan_swap.odb,constraints/oxb_top.func.sdc))
-$(eval $(call layout_stage,oxb_top,5_scan_stitch,flow/scan_stitch.tcl,$(TOP)/4_global.odb $(TILE)/scan_chains.txt,))
+$(eval $(call layout_stage,oxb_top,4_spares,flow/spares.tcl,$(TOP)/4_global.odb,))
+$(eval $(call layout_stage,oxb_top,5_scan_stitch,flow/scan_stitch.tcl,$(TOP)/4_spares.odb $(TILE)/scan_chains.txt,))
 $(eval $(call layout_stage,oxb_top,6_place,flow/place.tcl,$(TOP)/5_scan_stitch.odb,constraints/oxb_top.func.sdc))
 
 # Files written beside a stage's database
 $(TILE)/scan_chains.txt: $(TILE)/5_scan_stitch.odb
+$(TILE)/spares.txt: $(TILE)/4_spares.odb
+$(TOP)/spares.txt: $(TOP)/4_spares.odb
 $(TILE)/6_place.def: $(TILE)/6_place.odb
 $(TOP)/6_place.def: $(TOP)/6_place.odb
 $(TILE)/oxb_tile.lef: $(TILE)/oxb_tile_slow.lib
-$(TILE)/scan_chains.txt $(TILE)/6_place.def $(TOP)/6_place.def $(TILE)/oxb_tile.lef:
+$(TILE)/scan_chains.txt $(TILE)/spares.txt $(TOP)/spares.txt $(TILE)/6_place.def $(TOP)/6_place.def $(TILE)/oxb_tile.lef:
 	@test -f $@
 
 # Tile views for the top, one corner a session

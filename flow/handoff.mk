@@ -80,8 +80,13 @@ $(HANDOFF)/$(1)/MANIFEST: $(2)/final.gds $(2)/final.v $(2)/$(1).lef \
 	@echo "hand-off views of $(1) in $$(@D)"
 endef
 
-$(eval $(call handoff_level,oxb_tile,$(HANDOFF_TILE),flow/oxb_tile/pin_order.txt))
-$(eval $(call handoff_level,oxb_top,$(HANDOFF_TOP),))
+$(eval $(call handoff_level,oxb_tile,$(HANDOFF_TILE),flow/oxb_tile/pin_order.txt $(HANDOFF_TILE)/spares.csv))
+$(eval $(call handoff_level,oxb_top,$(HANDOFF_TOP),$(HANDOFF_TOP)/spares.csv))
+
+# Spare lists (instance, cell, place, clock), written by a passing spare check of the final layouts
+$(HANDOFF_TILE)/spares.csv $(HANDOFF_TOP)/spares.csv: $(HANDOFF_TILE)/final.def $(HANDOFF_TOP)/final.def
+	$(MAKE) --no-print-directory spares-check
+	@test -f $@
 
 .PHONY: handoff
 handoff: $(HANDOFF)/oxb_tile/MANIFEST $(HANDOFF)/oxb_top/MANIFEST

@@ -4,7 +4,7 @@
 # rows, alternately east and west. SDFH has only QN, so every flop inverts the shifted data.
 
 source flow/common.tcl
-open_stage 4_global
+open_stage 4_spares
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

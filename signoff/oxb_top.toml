@@ -98,6 +98,14 @@ reason = "scan flops are swapped in after the floorplan, and the top's own flops
 figure = "power_mw"
 max = 114.0
 
+# Release 1.3 lays the top out again from the folded RTL with spare cells. Its start is release
+# 1.2's top (the read-back ECO), built from commit 54617ba by make start.
+[frozen]
+start = "build/start_1.2/build/oxb_top_eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "the base-layer re-layout keeps the block's ports, pins, outline and upper power grid, which chip integration has placed around"
+
 # Faults of the design review, one for each serious case
 
 # Row 1, windows kept inside one output row

@@ -32,6 +32,22 @@ set cts_gate_buffer_below 24
 set setup_margin 10
 set hold_margin 10
 
+# spare cells
+# Logic gates and ties only, so that no chain link or clock load is added, in five modules at
+# fixed spots of the core. Five modules of 0.98 um2 take the core from 68.09% to about 68.32%,
+# below the 68.5% that the utilization check allows.
+set spare_mix {TIEHIx1 TIELOx1 INVx1 INVx2 BUFx2 AND2x2 OR2x2 NAND2x1 NOR2x1 AO21x1 AO32x1 XOR2x2}
+set spare_vt L
+set spare_rows 2
+set spare_sites {{0.25 0.25} {0.75 0.25} {0.5 0.5} {0.25 0.75} {0.75 0.75}}
+set spare_search 6.0
+set spare_flop_modules 0
+set spare_ring_modules 0
+set spare_flops 0
+set spare_flop_rows 1
+set spare_flop_cell SDFHx1
+set spare_gate_cell ICGx2
+
 # hardened blocks' fast-corner views and GDS (none in the tile)
 set block_fast_libs {}
 set block_gds {}

@@ -155,11 +155,20 @@ proc clusters {members limit span} {
     return [concat [clusters [lrange $sorted 0 $half-1] $limit $span] [clusters [lrange $sorted $half end] $limit $span]]
 }
 
+# Spare clock gates stay fixed where the spare stage put them, each driving its own flops.
+set spare_gates {}
+set file [open $build/spares.txt]
+foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "cell" && [lindex $line 7] eq "gate"} { lappend spare_gates [lindex $line 2] }
+}
+close $file
+
 set gate_master [$db findMaster $gate_cell]
 set gates {}
 foreach tap_net $tap_nets {
     foreach iterm [$tap_net getITerms] {
         set inst [$iterm getInst]
+        if {[$inst getName] in $spare_gates} continue
         if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[$inst getMaster] getName]]} {
             lappend gates $inst
         }
@@ -242,6 +251,7 @@ set ring_net [[$block findBTerm ring_clk] getNet]
 set tree_nets [concat $tap_nets [list $ring_net]]
 foreach iterm [$ring_net getITerms] {
     set inst [$iterm getInst]
+    if {[$inst getName] in $spare_gates} continue
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[$inst getMaster] getName]]} {
         lappend tree_nets [[$inst findITerm GCLK] getNet]
     }

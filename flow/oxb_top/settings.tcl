@@ -81,3 +81,21 @@ set route_wns_limit 30
 # ECO on the routed database (ps)
 set eco_setup_margin 5
 set eco_hold_margin 10
+
+# spare cells
+# Modules of the top's most used gates on a grid of squares, each row point within 28 um of one
+# (30 um in the spare check, less the sample step). Ten modules also carry four scan flops behind
+# a clock gate: eight on clk where the top has the most flops, two on ring_clk beside the ring.
+set spare_mix {TIEHIx1 TIELOx1 INVx1 INVx2 BUFx2 BUFx4 AND2x2 AND3x1 OR2x2 NAND2x1 NOR2x1 AO21x1 AO32x1 OA22x2 OA331x1 OA332x1}
+set spare_vt L
+set spare_rows 2
+set spare_sites {}
+set spare_pitch 30.0
+set spare_reach 28.0
+set spare_search 12.0
+set spare_flop_modules 8
+set spare_ring_modules 2
+set spare_flops 4
+set spare_flop_rows 2
+set spare_flop_cell SDFHx1
+set spare_gate_cell ICGx2
