@@ -23,7 +23,7 @@ $(BUILD)/signoff/oxb_tile.power/power/instances.tsv: $(BUILD)/oxb_tile/final.def
 power-report: $(POWER_TOP_RUN)/power/instances.tsv $(POWER_TILE_RUN)/power/instances.tsv
 	python3 scripts/power_report.py --signoff $(POWER_TOP_RUN) --def $(BUILD)/oxb_top/final.def \
 	    $(POWER_LEFS) --lef $(BUILD)/oxb_tile/oxb_tile.lef --period-ns $(BENCH_PERIOD) \
-	    --out $(POWER_OUT)/oxb_top.txt --tsv $(POWER_OUT)/oxb_top.tsv
+	    --spares $(BUILD)/oxb_top/spares.txt --out $(POWER_OUT)/oxb_top.txt --tsv $(POWER_OUT)/oxb_top.tsv
 	python3 scripts/power_report.py --signoff $(POWER_TILE_RUN) --def $(BUILD)/oxb_tile/final.def \
 	    $(POWER_LEFS) --period-ns $(BENCH_PERIOD) \
-	    --out $(POWER_OUT)/oxb_tile.txt --tsv $(POWER_OUT)/oxb_tile.tsv
+	    --spares $(BUILD)/oxb_tile/spares.txt --out $(POWER_OUT)/oxb_tile.txt --tsv $(POWER_OUT)/oxb_tile.tsv

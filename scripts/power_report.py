@@ -198,6 +198,7 @@ def classify(name, cell, clock_nets_out, macros):
 
 
 CLASSES = [
+    "spare cells: clock gates", "spare cells: flops", "spare cells: logic and ties",
     "clock tree", "clock gates", "flops", "repair and wire buffers", "port buffers",
     "hold cells", "logic: inverters and buffers of synthesis", "logic", "macro", "physical",
 ]
@@ -222,6 +223,7 @@ def main():
     ap.add_argument("--nets", type=int, default=30)
     ap.add_argument("--out", required=True)
     ap.add_argument("--tsv", help="class and unit figures, one per line, for comparing runs")
+    ap.add_argument("--spares", help="spare list of the insertion stage; its cells get classes of their own")
     args = ap.parse_args()
 
     power = read_power(os.path.join(args.signoff, "power", "instances.tsv"))
@@ -262,6 +264,22 @@ def main():
                  for inst, pin in [driver_of_net[net]] if driver_of_net[net] and inst != "PIN"}
 
     cls = {n: classify(n, v[0], n in clock_out, macros) for n, v in power.items()}
+
+    # Spare cells from the insertion stage's list, never by name
+    if args.spares:
+        roles = {"gate": "spare cells: clock gates", "flop": "spare cells: flops",
+                 "logic": "spare cells: logic and ties", "tie": "spare cells: logic and ties"}
+        listed = 0
+        for line in open_text(args.spares):
+            fields = line.split()
+            if len(fields) >= 8 and fields[0] == "cell":
+                name = unescape(fields[2])
+                if name not in power:
+                    fail(f"spare {name} of {args.spares} is not in the power table")
+                cls[name] = roles[fields[7]]
+                listed += 1
+        if not listed:
+            fail(f"no spare cell in {args.spares}")
 
     # Unit of each instance: its own hierarchy, or for a top-level buffer, inverter or hold cell
     # the unit of what its chain starts from (through single-input cells only).

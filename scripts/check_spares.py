@@ -1,0 +1,1027 @@
+#!/usr/bin/env python3
+"""Spare cells of one level's final layout against the list that the spare insertion wrote."""
+
+import argparse
+import collections
+import gzip
+import os
+import re
+import sys
+
+SHOWN = 5
+PORT = "PIN"
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+SCAN_FLOP = re.compile(r"^SDFH")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
+SCAN_IN = re.compile(r"^scan_in\[\d+\]$")
+SCAN_OUT = re.compile(r"^scan_out\[\d+\]$")
+ROLES = ("tie", "logic", "gate", "flop")
+KINDS = {"logic": None, "flop_clk": "clk", "flop_ring_clk": "ring_clk"}
+GATE_PINS = ("ENA", "SE", "CLK", "GCLK")
+FLOP_PINS = ("D", "SI", "SE", "CLK", "QN")
+
+
+class Stop(Exception):
+    pass
+
+
+class Report:
+    def __init__(self, level):
+        self.level = level
+        self.items = 0
+        self.failures = 0
+
+    def item(self, name, ok, figure, limit, offenders=()):
+        self.items += 1
+        self.failures += not ok
+        print(f"{'pass' if ok else 'FAIL':<5} {name:<34} {figure:<22} limit {limit}")
+        if not ok:
+            self.detail(list(offenders))
+
+    def note(self, name, figure, remark=""):
+        print(f"{'info':<5} {name:<34} {figure:<22} {remark}".rstrip())
+
+    def detail(self, lines, shown=SHOWN):
+        for line in lines[:shown]:
+            print(f"      {line}")
+        if len(lines) > shown:
+            print(f"      and {len(lines) - shown} more")
+
+    def finish(self):
+        if self.items == 0:
+            print("FAIL  nothing was measured")
+            self.items, self.failures = 1, 1
+        if self.failures:
+            print(f"check-spares: FAIL, {self.failures} of {self.items} items missed ({self.level})")
+            sys.exit(1)
+        print(f"check-spares: PASS, {self.items} items ({self.level})")
+        sys.exit(0)
+
+
+def pin_name(pin):
+    return f"port {pin[1]}" if pin[0] == PORT else "/".join(pin)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def open_text(path):
+    if not path or not os.path.isfile(path):
+        raise Stop(f"missing file '{path}'")
+    return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+
+
+# Library views
+
+class Macro:
+    def __init__(self, name):
+        self.name = name
+        self.kind = ""
+        self.width = self.height = None
+        self.pins = {}
+
+    def signal_pins(self, direction):
+        return [pin for pin, (way, use) in self.pins.items()
+                if way == direction and use not in ("POWER", "GROUND")]
+
+    @property
+    def inputs(self):
+        return self.signal_pins("INPUT")
+
+    @property
+    def outputs(self):
+        return self.signal_pins("OUTPUT")
+
+    @property
+    def is_block(self):
+        return self.kind.split()[:1] == ["BLOCK"]
+
+    @property
+    def is_physical(self):
+        return bool(PHYSICAL.match(self.name)) or self.kind in (
+            "CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL") or self.kind.startswith("ENDCAP")
+
+    @property
+    def is_standard(self):
+        return self.kind.split()[:1] == ["CORE"] and not self.is_physical
+
+    @property
+    def tie_value(self):
+        return {"CORE TIEHIGH": 1, "CORE TIELOW": 0}.get(self.kind)
+
+    @property
+    def is_clocked(self):
+        return bool(SEQUENTIAL.match(self.name)) or any(
+            use == "CLOCK" for way, use in self.pins.values())
+
+    def repeater(self):
+        """'buffer' or 'inverter' for a one-input cell that may sit in a buffered net"""
+        if len(self.inputs) != 1 or len(self.outputs) != 1:
+            return None
+        if INVERTER.match(self.name):
+            return "inverter"
+        if BUFFER.match(self.name):
+            return "buffer"
+        return None
+
+
+def read_lefs(paths):
+    macros = {}
+    for path in paths:
+        macro = pin = None
+        with open_text(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ; ").split()
+                if not words:
+                    continue
+                key = words[0]
+                if key == "MACRO" and len(words) > 1:
+                    macro = macros[words[1]] = Macro(words[1])
+                    pin = None
+                elif macro is None:
+                    continue
+                elif key == "END" and len(words) > 1:
+                    if words[1] == macro.name:
+                        macro = None
+                    elif pin and words[1] == pin:
+                        pin = None
+                elif key == "CLASS" and pin is None:
+                    macro.kind = " ".join(w for w in words[1:] if w != ";")
+                elif key == "SIZE" and pin is None and len(words) >= 4:
+                    macro.width, macro.height = float(words[1]), float(words[3])
+                elif key == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    macro.pins[pin] = ["", "SIGNAL"]
+                elif pin and key == "DIRECTION":
+                    macro.pins[pin][0] = words[1]
+                elif pin and key == "USE":
+                    macro.pins[pin][1] = words[1]
+    for macro in macros.values():
+        if macro.width is None:
+            raise Stop(f"macro {macro.name} has no SIZE in the LEFs")
+        macro.pins = {name: tuple(value) for name, value in macro.pins.items()}
+    if not macros:
+        raise Stop("no macros read from the LEFs")
+    return macros
+
+
+# Layout
+
+class Component:
+    __slots__ = ("master", "status", "x", "y", "orient")
+
+    def __init__(self, master, status, x, y, orient):
+        self.master, self.status, self.x, self.y, self.orient = master, status, x, y, orient
+
+
+PIN_PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "GROUPS",
+                    "SPECIALNETS", "BLOCKAGES", "STYLES", "FILLS", "SLOTS", "SCANCHAINS",
+                    "PINPROPERTIES"}
+
+
+class Layout:
+    def __init__(self, path):
+        self.path = path
+        self.design = None
+        self.units = None
+        self.site_step = None
+        self.components = {}
+        self.ports = {}
+        self.net_pins = {}
+        self.pin_net = {}
+        self.declared = {}
+        self.read(path)
+        self.driver_cache = {}
+
+    def fail(self, text):
+        raise Stop(f"unparsed DEF statement in '{self.path}': {text[:100]}")
+
+    def read(self, path):
+        section = None
+        statement = []
+        net = None
+        pins = []
+        listing = False
+        with open_text(path) as f:
+            for line in f:
+                if section == "NETS":
+                    text = line.strip()
+                    if net is not None and not listing:
+                        if text.endswith(";"):
+                            self.add_net(net, pins)
+                            net = None
+                        continue
+                    if not text:
+                        continue
+                    if net is None:
+                        if text.startswith("END NETS"):
+                            section = None
+                            continue
+                        if not text.startswith("- "):
+                            self.fail(text)
+                        head = text[2:].split(None, 1)
+                        net, pins, listing = unescape(head[0]), [], True
+                        text = head[1] if len(head) > 1 else ""
+                    cut = len(text)
+                    for mark in ("+", ";"):
+                        at = text.find(mark)
+                        if 0 <= at < cut:
+                            cut = at
+                            listing = False
+                    chunk = text[:cut]
+                    found = PIN_PAIR.findall(chunk)
+                    if PIN_PAIR.sub("", chunk).strip():
+                        self.fail(f"- {net} {text}")
+                    for inst, pin in found:
+                        if inst == "*":
+                            self.fail(f"- {net} {text}")
+                        pins.append((PORT if inst == PORT else unescape(inst), unescape(pin)))
+                    if text.endswith(";"):
+                        self.add_net(net, pins)
+                        net, listing = None, False
+                    continue
+
+                text = line.strip()
+                if not text or text.startswith("#"):
+                    continue
+                if section in SKIPPED_SECTIONS:
+                    if text.startswith("END " + section):
+                        section = None
+                    continue
+                if section in ("COMPONENTS", "PINS"):
+                    if not statement and text.startswith("END " + section):
+                        section = None
+                        continue
+                    statement.append(text)
+                    if text.endswith(";"):
+                        joined = " ".join(statement)[:-1].strip()
+                        statement = []
+                        if section == "COMPONENTS":
+                            self.add_component(joined)
+                        else:
+                            self.add_port(joined)
+                    continue
+
+                words = text.split()
+                key = words[0]
+                if key in ("COMPONENTS", "PINS", "NETS") or key in SKIPPED_SECTIONS:
+                    section = key
+                    if len(words) > 1 and words[1].isdigit():
+                        self.declared[key] = int(words[1])
+                elif key == "DESIGN" and len(words) > 1:
+                    self.design = words[1]
+                elif key == "UNITS" and len(words) > 3:
+                    self.units = int(float(words[3]))
+                elif key == "ROW" and len(words) > 11 and self.site_step is None:
+                    if words[6] == "DO" and words[10] == "STEP" and int(words[7]) > 1:
+                        self.site_step = int(words[11])
+
+        if section is not None or net is not None or statement:
+            raise Stop(f"'{path}' ends inside its {section} section")
+        if self.design is None or self.units is None:
+            raise Stop(f"'{path}' has no DESIGN or UNITS line")
+        counts = {"COMPONENTS": len(self.components), "PINS": len(self.ports),
+                  "NETS": len(self.net_pins)}
+        for key, count in counts.items():
+            if key not in self.declared:
+                raise Stop(f"'{path}' has no {key} section")
+            if self.declared[key] != count:
+                raise Stop(f"'{path}' declares {self.declared[key]} {key} and {count} were read")
+
+    def add_component(self, text):
+        words = text.split()
+        if len(words) < 3 or words[0] != "-":
+            self.fail(text)
+        placed = PLACEMENT.search(text)
+        if placed:
+            status, orient = placed.group(1), placed.group(4)
+            x, y = int(placed.group(2)), int(placed.group(3))
+        elif re.search(r"\+\s*(PLACED|FIXED|COVER)\b", text):
+            self.fail(text)
+        else:
+            status, x, y, orient = "UNPLACED", None, None, None
+        name = unescape(words[1])
+        if name in self.components:
+            self.fail(f"second component {name}")
+        self.components[name] = Component(words[2], status, x, y, orient)
+
+    def add_port(self, text):
+        words = text.split()
+        if len(words) < 2 or words[0] != "-":
+            self.fail(text)
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", text)
+        self.ports[unescape(words[1])] = direction.group(1) if direction else "INOUT"
+
+    def add_net(self, net, pins):
+        if net in self.net_pins:
+            self.fail(f"second net {net}")
+        self.net_pins[net] = pins
+        for key in pins:
+            if key in self.pin_net and key[0] != PORT:
+                self.fail(f"pin {key[0]}/{key[1]} on nets {self.pin_net[key]} and {net}")
+            self.pin_net[key] = net
+
+    def bind(self, macros):
+        unknown = sorted({c.master for c in self.components.values() if c.master not in macros})
+        if unknown:
+            raise Stop(f"masters not in the LEFs: {' '.join(unknown[:8])}")
+        self.macros = macros
+        strays = sorted({inst for inst, pin in self.pin_net if inst != PORT and inst not in self.components})
+        if strays:
+            raise Stop(f"nets of '{self.path}' name {len(strays)} instances that are no components, "
+                       f"such as {strays[0]}")
+
+    def macro(self, inst):
+        return self.macros[self.components[inst].master]
+
+    def box(self, inst):
+        cell = self.components[inst]
+        macro = self.macros[cell.master]
+        width, height = round(macro.width * self.units), round(macro.height * self.units)
+        if cell.orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (cell.x, cell.y, cell.x + width, cell.y + height)
+
+    def drivers(self, net):
+        found = self.driver_cache.get(net)
+        if found is None:
+            found = []
+            for inst, pin in self.net_pins.get(net, ()):
+                if inst == PORT:
+                    if self.ports.get(pin) == "INPUT":
+                        found.append((inst, pin))
+                elif self.macro(inst).pins.get(pin, ("", ""))[0] == "OUTPUT":
+                    found.append((inst, pin))
+            self.driver_cache[net] = found
+        return found
+
+    def loads(self, net):
+        result = []
+        for inst, pin in self.net_pins.get(net, ()):
+            if inst == PORT:
+                if self.ports.get(pin) == "OUTPUT":
+                    result.append((inst, pin))
+            elif self.macro(inst).pins.get(pin, ("", ""))[0] == "INPUT":
+                result.append((inst, pin))
+        return result
+
+    def source(self, inst, pin):
+        """Driver of a pin's net, back through buffers and inverters, and the inversions on the way"""
+        net = self.pin_net.get((inst, pin))
+        inversions = 0
+        for _ in range(256):
+            if net is None:
+                return None, inversions, "unconnected"
+            drivers = self.drivers(net)
+            if len(drivers) != 1:
+                return None, inversions, f"net {net} has {len(drivers)} drivers"
+            inst, pin = drivers[0]
+            if inst == PORT:
+                return (inst, pin), inversions, ""
+            macro = self.macro(inst)
+            kind = macro.repeater()
+            if kind is None:
+                return (inst, pin), inversions, ""
+            inversions += kind == "inverter"
+            net = self.pin_net.get((inst, macro.inputs[0]))
+        return None, inversions, "buffer loop"
+
+    def sinks(self, inst, pin):
+        """Pins that an output pin reaches, forward through buffers and inverters"""
+        net = self.pin_net.get((inst, pin))
+        if net is None:
+            return []
+        found, queue, seen = [], [net], {net}
+        while queue:
+            for load in self.loads(queue.pop()):
+                kind = None if load[0] == PORT else self.macro(load[0]).repeater()
+                if kind is None:
+                    found.append(load)
+                    continue
+                following = self.pin_net.get((load[0], self.macro(load[0]).outputs[0]))
+                if following is not None and following not in seen:
+                    seen.add(following)
+                    queue.append(following)
+        return found
+
+
+# Insertion list
+
+class Spare:
+    __slots__ = ("name", "module", "master", "x", "y", "orient", "role", "clock")
+
+    def __init__(self, words):
+        self.module, self.name, self.master = words[1], unescape(words[2]), words[3]
+        self.x, self.y = int(words[4]), int(words[5])
+        self.orient, self.role, self.clock = words[6], words[7], words[8]
+
+
+class SpareList:
+    def __init__(self, path):
+        self.path = path
+        self.level = self.units = None
+        self.mix = None
+        self.modules = {}
+        self.cells = []
+        self.read(path)
+
+    def read(self, path):
+        with open_text(path) as f:
+            for number, line in enumerate(f, 1):
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                where = f"'{path}' line {number}"
+                try:
+                    self.take(words)
+                except (ValueError, IndexError):
+                    raise Stop(f"{where} is not understood: {line.strip()[:100]}")
+                except Stop as error:
+                    raise Stop(f"{where}: {error}")
+        undeclared = sorted({spare.module for spare in self.cells} - set(self.modules))
+        if undeclared:
+            raise Stop(f"'{path}' has cells of module {undeclared[0]} and no module line for it")
+        names = collections.Counter(spare.name for spare in self.cells)
+        twice = [name for name, count in names.items() if count > 1]
+        if twice:
+            raise Stop(f"'{path}' lists {twice[0]} more than once")
+        if self.level is None or self.units is None or self.mix is None:
+            raise Stop(f"'{path}' lacks its level, dbu or mix line")
+        if not self.cells:
+            raise Stop(f"'{path}' lists no spare cells")
+
+    def take(self, words):
+        key = words[0]
+        if key == "level" and len(words) == 2:
+            self.level = words[1]
+        elif key == "dbu" and len(words) == 2:
+            self.units = int(words[1])
+        elif key == "mix" and len(words) > 1:
+            self.mix = collections.Counter(words[1:])
+        elif key == "module" and len(words) == 7:
+            if words[2] not in KINDS:
+                raise Stop(f"module kind {words[2]}")
+            if words[1] in self.modules:
+                raise Stop(f"second module {words[1]}")
+            self.modules[words[1]] = (words[2], tuple(int(v) for v in words[3:7]))
+        elif key == "cell" and len(words) == 9:
+            spare = Spare(words)
+            if spare.role not in ROLES:
+                raise Stop(f"role {spare.role}")
+            self.cells.append(spare)
+        else:
+            raise ValueError
+
+
+# Items
+
+def check_list(report, spares, macros, units):
+    """The list's own rules: roles against masters, clocks against module kinds, boxes"""
+    faults = []
+    by_module = collections.defaultdict(list)
+    for spare in spares.cells:
+        by_module[spare.module].append(spare)
+        macro = macros.get(spare.master)
+        if macro is None:
+            faults.append(f"{spare.name}: master {spare.master} not in the LEFs")
+            continue
+        if spare.role == "tie" and macro.tie_value is None:
+            faults.append(f"{spare.name}: role tie on {spare.master}")
+        if spare.role == "logic" and (macro.is_clocked or macro.tie_value is not None):
+            faults.append(f"{spare.name}: role logic on {spare.master}")
+        if spare.role in ("gate", "flop"):
+            pins = GATE_PINS if spare.role == "gate" else FLOP_PINS
+            if not all(pin in macro.pins for pin in pins):
+                faults.append(f"{spare.name}: role {spare.role} on {spare.master}")
+            kind_clock = KINDS[spares.modules[spare.module][0]]
+            if spare.clock != kind_clock:
+                faults.append(f"{spare.name}: clock {spare.clock} in module {spare.module} "
+                              f"of kind {spares.modules[spare.module][0]}")
+        elif spare.clock != "-":
+            faults.append(f"{spare.name}: clock {spare.clock} on role {spare.role}")
+    for master in spares.mix:
+        if master not in macros:
+            faults.append(f"mix master {master} not in the LEFs")
+    for name, (kind, (x0, y0, x1, y1)) in spares.modules.items():
+        cells = by_module.get(name, [])
+        if not cells:
+            faults.append(f"module {name} lists no cells")
+            continue
+        roles = collections.Counter(spare.role for spare in cells)
+        if kind == "logic" and (roles["gate"] or roles["flop"]):
+            faults.append(f"module {name} of kind logic holds clocked cells")
+        if roles["flop"] and not roles["gate"]:
+            faults.append(f"module {name} has flops and no gate")
+        for spare in cells:
+            macro = macros.get(spare.master)
+            if macro is None:
+                continue
+            width, height = round(macro.width * units), round(macro.height * units)
+            if spare.orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            if spare.x < x0 or spare.y < y0 or spare.x + width > x1 or spare.y + height > y1:
+                faults.append(f"{spare.name} lies outside the box of module {name}")
+    report.item("list", not faults, f"{len(spares.cells)} cells", "roles, clocks and boxes agree",
+                faults)
+    return by_module
+
+
+def check_present(report, spares, layout):
+    faults = []
+    for spare in spares.cells:
+        cell = layout.components.get(spare.name)
+        if cell is None:
+            faults.append(f"{spare.name}: not in the DEF")
+        elif cell.master != spare.master:
+            faults.append(f"{spare.name}: {cell.master} in the DEF, {spare.master} listed")
+    count = len(spares.cells)
+    report.item("present", not faults, f"{count - len(faults)} of {count}",
+                "every listed cell, listed master", faults)
+    return {s.name for s in spares.cells if s.name in layout.components}
+
+
+def check_unmoved(report, spares, layout, present):
+    faults = []
+    for spare in spares.cells:
+        if spare.name not in present:
+            faults.append(f"{spare.name}: not in the DEF")
+            continue
+        cell = layout.components[spare.name]
+        listed = (spare.x, spare.y, spare.orient)
+        if (cell.x, cell.y, cell.orient) != listed or cell.status != "FIXED":
+            faults.append(f"{spare.name}: {cell.status} ( {cell.x} {cell.y} ) {cell.orient}, "
+                          f"listed FIXED ( {spare.x} {spare.y} ) {spare.orient}")
+    count = len(spares.cells)
+    report.item("unmoved", not faults, f"{count - len(faults)} of {count}",
+                "FIXED at the listed origin", faults)
+
+
+def tie_cells(layout, cells, present):
+    """Tie outputs of a module: (instance, pin) -> tie value"""
+    ties = {}
+    for spare in cells:
+        if spare.role == "tie" and spare.name in present:
+            macro = layout.macro(spare.name)
+            if macro.tie_value is not None and macro.outputs:
+                ties[(spare.name, macro.outputs[0])] = macro.tie_value
+    return ties
+
+
+def tied_to(layout, inst, pin, ties, value=None):
+    """Why a pin is not tied by its module's own tie cell, or '' when it is"""
+    net = layout.pin_net.get((inst, pin))
+    if net is None:
+        return "unconnected"
+    drivers = layout.drivers(net)
+    if len(drivers) != 1:
+        return f"net {net} has {len(drivers)} drivers"
+    if drivers[0] not in ties:
+        return f"net {net} driven by {pin_name(drivers[0])}, no tie of the module"
+    if value is not None and ties[drivers[0]] != value:
+        return f"net {net} tied {'high' if ties[drivers[0]] else 'low'}"
+    return ""
+
+
+def check_tied(report, spares, layout, present, by_module):
+    pins = 0
+    faults = []
+    spare_names = {s.name: s for s in spares.cells}
+    for module, cells in by_module.items():
+        ties = tie_cells(layout, cells, present)
+        for spare in cells:
+            if spare.name not in present:
+                continue
+            macro = layout.macro(spare.name)
+            if spare.role == "tie":
+                pins += 1
+                if macro.tie_value is None:
+                    faults.append(f"{spare.name}: {macro.name} is no tie cell")
+                    continue
+                for load in layout.sinks(spare.name, macro.outputs[0]):
+                    owner = spare_names.get(load[0])
+                    if owner is None or owner.module != module:
+                        faults.append(f"{spare.name}: ties {pin_name(load)} outside its module")
+                        break
+            elif spare.role == "logic":
+                for pin in macro.inputs:
+                    pins += 1
+                    why = tied_to(layout, spare.name, pin, ties)
+                    if why:
+                        faults.append(f"{spare.name}/{pin}: {why}")
+                for pin in macro.outputs:
+                    pins += 1
+                    net = layout.pin_net.get((spare.name, pin))
+                    if net is not None and len(layout.net_pins[net]) > 1:
+                        faults.append(f"{spare.name}/{pin}: drives net {net} with "
+                                      f"{len(layout.net_pins[net]) - 1} other pins")
+            else:
+                pin = "ENA" if spare.role == "gate" else "D"
+                pins += 1
+                why = tied_to(layout, spare.name, pin, ties, value=0)
+                if why:
+                    faults.append(f"{spare.name}/{pin}: {why}")
+    report.item("tied", not faults and pins > 0, f"{pins - len(faults)} of {pins} pins",
+                "inputs on own ties, outputs free", faults)
+
+
+def scan_enabled(layout, inst):
+    # Timing repair buffers scan_en with inverter pairs as well as buffers (the tile has both),
+    # so an even number of inverters on the way is accepted.
+    source, inversions, why = layout.source(inst, "SE")
+    if source is None:
+        return why
+    if source != (PORT, "scan_en"):
+        return f"driven by {pin_name(source)}, not port scan_en"
+    if inversions % 2:
+        return f"scan_en inverted ({inversions} inverters on the way)"
+    return ""
+
+
+# At the top a chain link may also start or end at a tile's own scan port.
+def is_chain_source(layout, source):
+    inst, pin = source
+    if inst == PORT:
+        return bool(SCAN_IN.match(pin))
+    macro = layout.macro(inst)
+    if macro.is_block:
+        return bool(SCAN_OUT.match(pin))
+    return bool(SCAN_FLOP.match(macro.name)) and pin == "QN"
+
+
+def is_chain_sink(layout, sink):
+    inst, pin = sink
+    if inst == PORT:
+        return bool(SCAN_OUT.match(pin))
+    macro = layout.macro(inst)
+    if macro.is_block:
+        return bool(SCAN_IN.match(pin))
+    return bool(SCAN_FLOP.match(macro.name)) and pin == "SI"
+
+
+def check_stitched(report, spares, layout, present):
+    pins = 0
+    faults = []
+    for spare in spares.cells:
+        if spare.name not in present or spare.role not in ("gate", "flop"):
+            continue
+        pins += 1
+        why = scan_enabled(layout, spare.name)
+        if why:
+            faults.append(f"{spare.name}/SE: {why}")
+        if spare.role != "flop":
+            continue
+        pins += 2
+        source, _, why = layout.source(spare.name, "SI")
+        if source is None:
+            faults.append(f"{spare.name}/SI: {why}")
+        elif source == (spare.name, "QN") or not is_chain_source(layout, source):
+            faults.append(f"{spare.name}/SI: driven by {pin_name(source)}")
+        # A spare's QN must reach scan inputs only, so that no functional logic hangs on a spare.
+        sinks = layout.sinks(spare.name, "QN")
+        others = [s for s in sinks if not is_chain_sink(layout, s) or s == (spare.name, "SI")]
+        if not sinks:
+            faults.append(f"{spare.name}/QN: reaches no scan input")
+        elif others:
+            faults.append(f"{spare.name}/QN: reaches {pin_name(others[0])}")
+    if pins == 0:
+        report.note("stitched", "0 pins", "no spare flops or gates")
+        return
+    report.item("stitched", not faults, f"{pins - len(faults)} of {pins} pins",
+                "scan_en, chain in and out", faults)
+
+
+def check_clocked(report, spares, layout, present, by_module):
+    pins = 0
+    faults = []
+    for module, cells in by_module.items():
+        gates = {s.name for s in cells if s.role == "gate" and s.name in present}
+        flops = {s.name for s in cells if s.role == "flop" and s.name in present}
+        for spare in cells:
+            if spare.name not in present:
+                continue
+            if spare.role == "gate":
+                pins += 2
+                source, _, why = layout.source(spare.name, "CLK")
+                if source is None:
+                    faults.append(f"{spare.name}/CLK: {why}")
+                elif source != (PORT, spare.clock):
+                    faults.append(f"{spare.name}/CLK: clock from {pin_name(source)}, not port {spare.clock}")
+                sinks = layout.sinks(spare.name, "GCLK")
+                strays = [s for s in sinks if s[0] not in flops or s[1] != "CLK"]
+                if not sinks:
+                    faults.append(f"{spare.name}/GCLK: clocks nothing")
+                elif strays:
+                    faults.append(f"{spare.name}/GCLK: clocks {pin_name(strays[0])}, "
+                                  "not a flop of its module")
+            elif spare.role == "flop":
+                pins += 1
+                source, _, why = layout.source(spare.name, "CLK")
+                if source is None:
+                    faults.append(f"{spare.name}/CLK: {why}")
+                elif source[0] not in gates or source[1] != "GCLK":
+                    faults.append(f"{spare.name}/CLK: clock from {pin_name(source)}, not its module's gate")
+    if pins == 0:
+        report.note("clocked", "0 pins", "no spare flops or gates")
+        return
+    report.item("clocked", not faults, f"{pins - len(faults)} of {pins} pins",
+                "own clock port, own gate", faults)
+
+
+def check_count(report, spares, layout, args):
+    standard = sum(1 for cell in layout.components.values() if layout.macros[cell.master].is_standard)
+    count = len(spares.cells)
+    share = 100.0 * count / standard if standard else 0.0
+    report.note("spare cells", str(count), f"of {standard} standard cells")
+    figure = f"{share:.2f} %"
+    if args.share_min is None and args.share_max is None:
+        report.note("share", figure, "no limit given")
+    else:
+        low = args.share_min if args.share_min is not None else 0.0
+        high = args.share_max if args.share_max is not None else 100.0
+        limit = f"{low:g} to {high:g} %"
+        report.item("share", standard > 0 and low <= share <= high, figure, limit)
+    masters = collections.Counter(spare.master for spare in spares.cells)
+    report.note("cells by master", f"{len(masters)} masters")
+    report.detail([f"{master:<28} {masters[master]}" for master in sorted(masters)], shown=len(masters))
+
+    by_clock = collections.defaultdict(collections.Counter)
+    for spare in spares.cells:
+        if spare.role in ("gate", "flop"):
+            by_clock[spare.clock][spare.role] += 1
+    if by_clock:
+        for clock in sorted(by_clock):
+            report.note(f"clocked spares on {clock}",
+                        f"{by_clock[clock]['gate']} gates, {by_clock[clock]['flop']} flops")
+    else:
+        report.note("clocked spares", "none")
+
+
+def complete_modules(report, spares, layout, present, by_module, args):
+    complete = {}
+    short = []
+    for module, cells in by_module.items():
+        held = collections.Counter(s.master for s in cells if s.name in present
+                                   and layout.components[s.name].master == s.master)
+        missing = spares.mix - held
+        if missing:
+            if spares.modules[module][0] == "logic":
+                short.append(f"{module}: lacks " + " ".join(f"{m} x{n}" for m, n in sorted(missing.items())))
+            continue
+        boxes = [layout.box(s.name) for s in cells
+                 if s.name in present and layout.components[s.name].x is not None]
+        if not boxes:
+            continue
+        complete[module] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                            max(b[2] for b in boxes), max(b[3] for b in boxes))
+    kinds = collections.Counter(kind for kind, box in spares.modules.values())
+    spread = ", ".join(f"{kinds[k]} {k}" for k in sorted(kinds))
+    if args.min_modules is None:
+        report.note("modules", f"{len(complete)} of {len(spares.modules)} complete", spread)
+        if short:
+            report.detail(short)
+    else:
+        report.item("modules", len(complete) >= args.min_modules,
+                    f"{len(complete)} of {len(spares.modules)} complete", f"at least {args.min_modules}",
+                    short)
+    return complete
+
+
+def check_coverage(report, spares, layout, complete, args):
+    spare_names = {s.name for s in spares.cells}
+    units = layout.units
+    names, xs, ys = [], [], []
+    unplaced = []
+    for name, cell in layout.components.items():
+        if name in spare_names or not layout.macros[cell.master].is_standard:
+            continue
+        if cell.x is None:
+            unplaced.append(name)
+            continue
+        x0, y0, x1, y1 = layout.box(name)
+        names.append(name)
+        xs.append((x0 + x1) / 2)
+        ys.append((y0 + y1) / 2)
+    limit = f"at most {args.coverage_max:g} um" if args.coverage_max is not None else ""
+    if unplaced or not complete or not names:
+        why = (f"{len(unplaced)} cells unplaced" if unplaced else
+               "no complete module" if not complete else "no standard cells")
+        if args.coverage_max is None:
+            report.note("coverage", "not measured", why)
+        else:
+            report.item("coverage", False, "not measured", limit, [why] + unplaced[:SHOWN])
+        return
+
+    best = [float("inf")] * len(names)
+    nearest = [None] * len(names)
+    for module, (x0, y0, x1, y1) in complete.items():
+        for i, (x, y) in enumerate(zip(xs, ys)):
+            distance = max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1)
+            if distance < best[i]:
+                best[i] = distance
+                nearest[i] = module
+    worst = max(range(len(names)), key=best.__getitem__)
+    figure = f"{best[worst] / units:.1f} um"
+    where = (f"{names[worst]} ({layout.components[names[worst]].master}) at "
+             f"({xs[worst] / units:.2f}, {ys[worst] / units:.2f}) um, nearest module {nearest[worst]}")
+    if args.coverage_max is None:
+        report.note("coverage", figure, "no limit given")
+    else:
+        report.item("coverage", best[worst] <= args.coverage_max * units, figure, limit)
+    report.note("worst covered cell", where)
+
+
+def channels(layout):
+    blocks = [layout.box(name) for name, cell in layout.components.items()
+              if layout.macros[cell.master].is_block and cell.x is not None]
+    found = []
+    for west in blocks:
+        neighbours = [east for east in blocks if east[0] >= west[2]
+                      and min(west[3], east[3]) > max(west[1], east[1])]
+        if not neighbours:
+            continue
+        east = min(neighbours, key=lambda box: box[0])
+        if east[0] > west[2]:
+            found.append((west[2], max(west[1], east[1]), east[0], min(west[3], east[3])))
+    return blocks, found
+
+
+def check_channels(report, spares, layout, present):
+    blocks, gaps = channels(layout)
+    if not blocks:
+        report.item("channels", False, "no blocks", "no spare in a channel",
+                    ["the DEF holds no block, so no channel was found"])
+        return
+    faults = []
+    used = set()
+    units = layout.units
+    for spare in spares.cells:
+        if spare.name not in present or layout.components[spare.name].x is None:
+            continue
+        x0, y0, x1, y1 = layout.box(spare.name)
+        for gap in gaps:
+            if x0 < gap[2] and x1 > gap[0] and y0 < gap[3] and y1 > gap[1]:
+                used.add(gap)
+                faults.append(f"{spare.name} in the channel x {gap[0] / units:.3f} to "
+                              f"{gap[2] / units:.3f} um, y {gap[1] / units:.3f} to {gap[3] / units:.3f} um")
+                break
+    report.item("channels", not faults, f"{len(used)} of {len(gaps)} used", "no spare in a channel", faults)
+
+
+def check_unclocked(report, spares, layout, present, macros):
+    faults = []
+    for spare in spares.cells:
+        masters = {spare.master}
+        if spare.name in present:
+            masters.add(layout.components[spare.name].master)
+        clocked = [m for m in sorted(masters) if m in macros and macros[m].is_clocked]
+        if spare.role in ("gate", "flop") or clocked:
+            faults.append(f"{spare.name}: role {spare.role}, {' '.join(sorted(masters))}")
+    report.item("unclocked", not faults, f"{len(faults)} clocked", "no flop or clock gate", faults)
+
+
+def report_chains(report, path):
+    lengths = []
+    with open_text(path) as f:
+        for line in f:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2 or not words[1].isdigit():
+                raise Stop(f"unparsed line in '{path}': {line.strip()[:80]}")
+            lengths.append((words[0], int(words[1])))
+    if not lengths:
+        raise Stop(f"'{path}' lists no chains")
+    report.note("chains", f"{len(lengths)} chains, {sum(n for _, n in lengths)} flops",
+                " ".join(f"{chain}:{n}" for chain, n in lengths))
+
+
+# Outputs
+
+def write_handoff(path, spares, layout):
+    units = layout.units
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as out:
+        out.write(f"# Spare cells of {spares.level}, generated by scripts/check_spares.py from the\n")
+        out.write(f"# insertion list {spares.path} and the final DEF {layout.path}.\n")
+        out.write("# Placement origins in um, clock - where the cell has none.\n")
+        out.write("instance,cell,x_um,y_um,orient,module,role,clock\n")
+        for spare in spares.cells:
+            cell = layout.components[spare.name]
+            out.write(f"{spare.name},{cell.master},{cell.x / units:.3f},{cell.y / units:.3f},"
+                      f"{cell.orient},{spare.module},{spare.role},{spare.clock}\n")
+
+
+def write_fault(path, spares, layout):
+    """A copy of the DEF with the first listed spare one site off and one logic input cut"""
+    moved = spares.cells[0]
+    cut = None
+    for spare in spares.cells:
+        if spare.role != "logic" or spare.name not in layout.components:
+            continue
+        for pin in layout.macro(spare.name).inputs:
+            if (spare.name, pin) in layout.pin_net:
+                cut = (spare.name, pin)
+                break
+        if cut:
+            break
+    if moved.name not in layout.components or cut is None or not layout.site_step:
+        raise Stop("no listed spare to move or no tied logic input to cut")
+
+    def pattern(name):
+        return "".join("\\\\?" + re.escape(c) for c in name)
+
+    component = re.compile(r"^(\s*-\s+" + pattern(moved.name) + r"\s.*\(\s*)(-?\d+)(\s)")
+    pin = re.compile(r"\(\s*" + pattern(cut[0]) + r"\s+" + re.escape(cut[1]) + r"\s*\)\s?")
+    section = None
+    edits = 0
+    with open_text(layout.path) as source, open(path, "w") as out:
+        for line in source:
+            words = line.split(None, 1)
+            if words and words[0] in ("COMPONENTS", "NETS", "END"):
+                section = None if words[0] == "END" else words[0]
+            if section == "COMPONENTS" and component.match(line):
+                match = component.match(line)
+                line = f"{match.group(1)}{int(match.group(2)) + layout.site_step}{match.group(3)}" + \
+                    line[match.end():]
+                edits += 1
+            elif section == "NETS" and pin.search(line):
+                line = pin.sub("", line, count=1)
+                edits += 1
+            out.write(line)
+    if edits != 2:
+        raise Stop(f"the fault copy took {edits} edits, 2 expected")
+    print(f"moved {moved.name} by {layout.site_step} dbu in x, cut {cut[0]}/{cut[1]} from its net")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, help="design name that the list and DEF must carry")
+    parser.add_argument("--list", dest="list_file", required=True, help="insertion list (spares.txt)")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the level")
+    parser.add_argument("--lef", action="append", default=[], help="tech, cell and block LEFs")
+    parser.add_argument("--share-min", type=float, help="percent of the standard cells")
+    parser.add_argument("--share-max", type=float, help="percent of the standard cells")
+    parser.add_argument("--min-modules", type=int, help="complete modules at least")
+    parser.add_argument("--coverage-max", type=float, help="um, Manhattan, cell centre to module box")
+    parser.add_argument("--no-channels", action="store_true", help="no spare between neighbouring blocks")
+    parser.add_argument("--no-clocked", action="store_true", help="no spare flop or clock gate")
+    parser.add_argument("--chains", help="chain lengths to print")
+    parser.add_argument("--handoff", help="CSV of the spares, written when the check passes")
+    parser.add_argument("--fault-def", help="write a DEF copy with one spare moved and one tie cut, and stop")
+    args = parser.parse_args()
+
+    report = Report(args.level)
+    try:
+        if not args.lef:
+            raise Stop("no LEF given")
+        spares = SpareList(args.list_file)
+        macros = read_lefs(args.lef)
+        layout = Layout(args.def_file)
+        layout.bind(macros)
+        if spares.level != args.level or layout.design != args.level:
+            raise Stop(f"level {args.level}, list for {spares.level}, DEF of {layout.design}")
+        if spares.units != layout.units:
+            raise Stop(f"list in {spares.units} dbu per um, DEF in {layout.units}")
+        if args.fault_def:
+            write_fault(args.fault_def, spares, layout)
+            return
+
+        by_module = check_list(report, spares, macros, layout.units)
+        present = check_present(report, spares, layout)
+        check_unmoved(report, spares, layout, present)
+        check_tied(report, spares, layout, present, by_module)
+        check_stitched(report, spares, layout, present)
+        check_clocked(report, spares, layout, present, by_module)
+        check_count(report, spares, layout, args)
+        complete = complete_modules(report, spares, layout, present, by_module, args)
+        check_coverage(report, spares, layout, complete, args)
+        if args.no_channels:
+            check_channels(report, spares, layout, present)
+        if args.no_clocked:
+            check_unclocked(report, spares, layout, present, macros)
+        if args.chains:
+            report_chains(report, args.chains)
+    except Stop as error:
+        print(f"FAIL  {'inputs':<34} {error}")
+        report.items += 1
+        report.failures += 1
+        if args.fault_def:
+            sys.exit(1)
+
+    # A failing layout must not leave an older list behind for the hand-off.
+    if args.handoff:
+        if report.failures == 0:
+            write_handoff(args.handoff, spares, layout)
+            report.note("hand-off list", args.handoff)
+        elif os.path.exists(args.handoff):
+            os.remove(args.handoff)
+    report.finish()
+
+
+if __name__ == "__main__":
+    main()
