@@ -76,7 +76,14 @@ equiv: equiv-tile equiv-top
 equiv-tile: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(call equiv_netlist,oxb_tile,$(LAST_STAGE_oxb_tile)) \
     $(BUILD)/oxb_tile/synth.v tools/equiv_tile.yaml tools/equiv_tile_layout.yaml
 	$(call equiv_rtl_run,$(EQUIV_DIR)/oxb_tile,oxb_tile,$(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)),tools/equiv_tile.yaml,,0)
+	python3 tools/equiv_spares.py $(EQUIV_DIR)/oxb_tile/report.json $(BUILD)/oxb_tile/spares.txt --label oxb_tile
 	$(if $(filter-out $(EQUIV_BASE_oxb_tile),$(LAST_STAGE_oxb_tile)),$(call equiv_layout_run,$(EQUIV_DIR)/oxb_tile_layout,oxb_tile,$(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)),$(call equiv_netlist,oxb_tile,$(LAST_STAGE_oxb_tile)),tools/equiv_tile_layout.yaml,))
+
+# Spare cells: the RTL run is in mode replace, where the spare flops and gates are registers that
+# no output shows (scan_en is held at 0, so their gates stay shut and their outputs reach only scan
+# inputs). equiv_spares.py passes only when the netlist holds exactly the listed ones more than the
+# reference. The layout run pairs them by name like every other register. Spare gates and ties
+# drive nothing and are not compared.
 
 # The tile is a black box at the top, compared at its pins, its scan pins too: stitching puts
 # the top's own flops behind each core chain's last tile, so every tile input keeps its RTL
@@ -84,6 +91,7 @@ equiv-tile: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(call equiv_n
 equiv-top: $(call equiv_netlist,oxb_top,$(EQUIV_BASE_oxb_top)) $(call equiv_netlist,oxb_top,$(LAST_STAGE_oxb_top)) \
     $(BUILD)/oxb_top/synth.v tools/equiv_top.yaml tools/equiv_top_layout.yaml
 	$(call equiv_rtl_run,$(EQUIV_DIR)/oxb_top,oxb_top,$(call equiv_netlist,oxb_top,$(EQUIV_BASE_oxb_top)),tools/equiv_top.yaml,--blackbox oxb_tile,0)
+	python3 tools/equiv_spares.py $(EQUIV_DIR)/oxb_top/report.json $(BUILD)/oxb_top/spares.txt --label oxb_top
 	$(if $(filter-out $(EQUIV_BASE_oxb_top),$(LAST_STAGE_oxb_top)),$(call equiv_layout_run,$(EQUIV_DIR)/oxb_top_layout,oxb_top,$(call equiv_netlist,oxb_top,$(EQUIV_BASE_oxb_top)),$(call equiv_netlist,oxb_top,$(LAST_STAGE_oxb_top)),tools/equiv_top_layout.yaml,$(EQUIV_DIR)/oxb_top/in/ref.v.boxes))
 
 # The tile's netlist with one AND2 made an OR2 must be found unequal (exit 1)
