@@ -10,6 +10,24 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set band [expr {10 * 0.27 * $dbu}]
 
+# Spare flops by module, from the spare stage's list. They go at the end of a chain, ahead of its
+# scan_out port, because the equivalence check from synthesis cannot decide a register that no
+# netlist of synthesis holds once it feeds another register's scan input.
+set spare_flops [dict create]
+set spare_clocks [dict create]
+set file [open $build/spares.txt]
+foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "cell" && [lindex $line 7] eq "flop"} {
+        dict lappend spare_flops [lindex $line 1] [lindex $line 2]
+        dict set spare_clocks [lindex $line 1] [lindex $line 8]
+    }
+}
+close $file
+set spare_names [dict create]
+foreach name [concat {*}[dict values $spare_flops]] {
+    dict set spare_names $name 1
+}
+
 # Root port of a clock pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {
     while {1} {
@@ -33,10 +51,11 @@ proc clock_root {iterm} {
 
 # Scan flops of one clock as {x y in out}: in is the SI pin, out the net on QN
 proc scan_flops {clock} {
-    global block
+    global block spare_names
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[dict exists $spare_names [$inst getName]]} continue
         if {[clock_root [$inst findITerm CLK]] ne $clock} continue
         lassign [$inst getLocation] x y
         set output [$inst findITerm QN]
@@ -46,6 +65,27 @@ proc scan_flops {clock} {
         lappend flops [list $x $y [$inst findITerm SI] [$output getNet]]
     }
     return $flops
+}
+
+# Spare flops of a clock as runs, one a module, the modules west to east
+proc spare_runs {clock} {
+    global block spare_flops spare_clocks
+    set runs {}
+    dict for {module names} $spare_flops {
+        if {[dict get $spare_clocks $module] ne $clock} continue
+        set run {}
+        foreach name $names {
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] x y
+            set output [$inst findITerm QN]
+            if {[$output getNet] eq "NULL"} {
+                $output connect [odb::dbNet_create $block scan_[$inst getId]]
+            }
+            lappend run [list $x $y [$inst findITerm SI] [$output getNet]]
+        }
+        lappend runs [list [lindex $run 0 0] $run]
+    }
+    return [lmap item [lsort -integer -index 0 $runs] { lindex $item 1 }]
 }
 
 # Order flops into chains of about equal length
@@ -121,6 +161,7 @@ set report [open $build/scan_chains.txt w]
 if {$design eq "oxb_tile"} {
     # Tile: four chains from scan_in to scan_out
     set index 0
+    if {[dict size $spare_flops]} { error "the tile holds no spare flops" }
     foreach chain [order_chains [scan_flops clk] $scan_chains] {
         set start [[$block findBTerm "scan_in\[$index\]"] getNet]
         set last [thread_chain $start $chain]
@@ -143,7 +184,12 @@ if {$design eq "oxb_tile"} {
     close $file
 
     set index 0
+    set spare_clk [spare_runs clk]
     foreach chain [order_chains [scan_flops clk] $scan_chains] {
+        # Spare runs are dealt to the chains west to east, so each chain ends with about as many.
+        for {set k $index} {$k < [llength $spare_clk]} {incr k $scan_chains} {
+            set chain [concat $chain [lindex $spare_clk $k]]
+        }
         set link [expr {6 * $index + 5}]
         set tile [$block findInst u_tile_[expr {$link / 4}]]
         set pin [$tile findITerm "scan_out\[[expr {$link % 4}]\]"]
@@ -167,7 +213,7 @@ if {$design eq "oxb_tile"} {
     }
 
     # Ring chain, in the ring_clk domain alone
-    set ring [lindex [order_chains [scan_flops ring_clk] 1] 0]
+    set ring [concat [lindex [order_chains [scan_flops ring_clk] 1] 0] {*}[spare_runs ring_clk]]
     set start [[$block findBTerm "scan_in\[$scan_chains\]"] getNet]
     drive_port [[$block findBTerm "scan_out\[$scan_chains\]"] getNet] [thread_chain $start $ring]
     puts $report "$scan_chains [llength $ring]"

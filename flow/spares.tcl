@@ -2,8 +2,8 @@
 #
 # Each module is a small block of FIXED cells: the level's most used gates with their own tie
 # cells, every input tied low and every output open. At the top some modules also hold scan
-# flops behind a spare clock gate, whose functional enable is tied low and whose test enable is
-# scan_en, so that they shift with their chain and draw no clock power while unused. The list of
+# flops behind a spare clock gate, whose test enable is scan_en and whose functional enable
+# shuts it, so that they shift with their chain and draw no clock power while unused. The list of
 # what was placed goes to spares.txt, which the later stages and the spare check read.
 
 source flow/common.tcl
@@ -180,7 +180,7 @@ if {[llength $spare_sites]} {
 
 # Module content
 lassign [module_rows $spare_mix $spare_rows] logic_rows logic_width
-set flop_names [concat [list $spare_gate_cell TIELOx1] [lrepeat $spare_flops $spare_flop_cell]]
+set flop_names [concat [list $spare_gate_cell INVx1 TIELOx1] [lrepeat $spare_flops $spare_flop_cell]]
 lassign [module_rows $flop_names $spare_flop_rows] flop_rows flop_width
 
 # Placing a module: cells left to right along each row, in the row's orientation
@@ -308,6 +308,7 @@ for {set index 0} {$index < [llength $modules]} {incr index} {
     set tie_nets {}
     set gclk {}
     set cells {}
+    set enable {}
     set row 0
     foreach names $cell_rows {
         set x $x0
@@ -326,6 +327,7 @@ for {set index 0} {$index < [llength $modules]} {incr index} {
             $inst setOrient $orient
             $inst setLocation $x $y
             lappend cells $inst
+            if {$row >= [llength $logic_rows] && [string match INV* $name]} { set enable $inst }
             incr x [$cell getWidth]
         }
         incr row
@@ -345,7 +347,7 @@ for {set index 0} {$index < [llength $modules]} {incr index} {
     foreach inst $cells {
         set name [[$inst getMaster] getName]
         if {[string match SDFH* $name] || [string match ICG* $name]} continue
-        if {[string match TIE* $name]} continue
+        if {[string match TIE* $name] || $inst eq $enable} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} { $iterm connect $logic_tie }
         }
@@ -354,7 +356,6 @@ for {set index 0} {$index < [llength $modules]} {incr index} {
         if {[string match ICG* [[$inst getMaster] getName]]} {
             set clock_net [[$block findBTerm $clock] getNet]
             [$inst findITerm CLK] connect $clock_net
-            [$inst findITerm ENA] connect $flop_tie
             [$inst findITerm SE] connect $scan_enable
             set gclk [odb::dbNet_create $block [$inst getName]_gclk]
             $gclk setSigType CLOCK
@@ -369,11 +370,29 @@ for {set index 0} {$index < [llength $modules]} {incr index} {
         }
     }
 
+    # The gate's enable is the Q of its first flop, whose D is tied low: the gate shuts itself
+    # one cycle after power-up or a scan load and stays shut. With the enable tied low instead,
+    # the flops get no clock in capture mode, so the chain links behind them are untimed, and
+    # the timer passes no edge through the gate in shift mode either.
+    if {$enable ne {}} {
+        set first [lsearch -inline -glob [lmap inst $cells { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue }] *]
+        set first_out [odb::dbNet_create $block [$first getName]_qn]
+        [$first findITerm QN] connect $first_out
+        [$enable findITerm A] connect $first_out
+        set enable_net [odb::dbNet_create $block ${module}_enable]
+        [$enable findITerm Y] connect $enable_net
+        foreach inst $cells {
+            if {[string match ICG* [[$inst getMaster] getName]]} { [$inst findITerm ENA] connect $enable_net }
+        }
+    }
+
     # Gates and ties are kept as they are; flops and clock gates stay free for stitching and
     # the clock tree, which rewire them.
     foreach inst $cells {
         set name [[$inst getMaster] getName]
-        if {[string match SDFH* $name]} {
+        if {$inst eq $enable} {
+            set role enable
+        } elseif {[string match SDFH* $name]} {
             set role flop
         } elseif {[string match ICG* $name]} {
             set role gate
@@ -382,7 +401,7 @@ for {set index 0} {$index < [llength $modules]} {incr index} {
         } else {
             set role logic
         }
-        if {$role in {tie logic}} { $inst setDoNotTouch 1 }
+        if {$role in {tie logic enable}} { $inst setDoNotTouch 1 }
         $inst setPlacementStatus FIRM
         set region [box_region $x0 $y0 $x1 $y1]
         if {$region ne "NONE"} { [lindex [$region getGroups] 0] addInst $inst }

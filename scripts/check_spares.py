@@ -17,7 +17,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 SCAN_IN = re.compile(r"^scan_in\[\d+\]$")
 SCAN_OUT = re.compile(r"^scan_out\[\d+\]$")
-ROLES = ("tie", "logic", "gate", "flop")
+ROLES = ("tie", "logic", "gate", "flop", "enable")
 KINDS = {"logic": None, "flop_clk": "clk", "flop_ring_clk": "ring_clk"}
 GATE_PINS = ("ENA", "SE", "CLK", "GCLK")
 FLOP_PINS = ("D", "SI", "SE", "CLK", "QN")
@@ -494,6 +494,8 @@ def check_list(report, spares, macros, units):
             faults.append(f"{spare.name}: role tie on {spare.master}")
         if spare.role == "logic" and (macro.is_clocked or macro.tie_value is not None):
             faults.append(f"{spare.name}: role logic on {spare.master}")
+        if spare.role == "enable" and macro.repeater() != "inverter":
+            faults.append(f"{spare.name}: role enable on {spare.master}")
         if spare.role in ("gate", "flop"):
             pins = GATE_PINS if spare.role == "gate" else FLOP_PINS
             if not all(pin in macro.pins for pin in pins):
@@ -513,7 +515,7 @@ def check_list(report, spares, macros, units):
             faults.append(f"module {name} lists no cells")
             continue
         roles = collections.Counter(spare.role for spare in cells)
-        if kind == "logic" and (roles["gate"] or roles["flop"]):
+        if kind == "logic" and (roles["gate"] or roles["flop"] or roles["enable"]):
             faults.append(f"module {name} of kind logic holds clocked cells")
         if roles["flop"] and not roles["gate"]:
             faults.append(f"module {name} has flops and no gate")
@@ -619,12 +621,33 @@ def check_tied(report, spares, layout, present, by_module):
                     if net is not None and len(layout.net_pins[net]) > 1:
                         faults.append(f"{spare.name}/{pin}: drives net {net} with "
                                       f"{len(layout.net_pins[net]) - 1} other pins")
-            else:
-                pin = "ENA" if spare.role == "gate" else "D"
+            elif spare.role == "flop":
                 pins += 1
-                why = tied_to(layout, spare.name, pin, ties, value=0)
+                why = tied_to(layout, spare.name, "D", ties, value=0)
                 if why:
-                    faults.append(f"{spare.name}/{pin}: {why}")
+                    faults.append(f"{spare.name}/D: {why}")
+            elif spare.role == "gate":
+                # The enable is the Q (QN through the module's inverter) of a flop of the module
+                # whose D is tied low, so the gate shuts itself within one cycle.
+                pins += 1
+                source, inversions, why = layout.source(spare.name, "ENA")
+                owner = spare_names.get(source[0]) if source else None
+                path_net = layout.pin_net.get((spare.name, "ENA"))
+                inverter = layout.drivers(path_net)[0][0] if path_net is not None and layout.drivers(path_net) else None
+                if source is None:
+                    faults.append(f"{spare.name}/ENA: {why}")
+                elif owner is None or owner.module != module or owner.role != "flop" or source[1] != "QN":
+                    faults.append(f"{spare.name}/ENA: driven by {pin_name(source)}, not a flop of its module")
+                elif inversions != 1 or spare_names.get(inverter) is None or spare_names[inverter].role != "enable":
+                    faults.append(f"{spare.name}/ENA: not the module's enable inverter on its flop's QN")
+                elif tied_to(layout, owner.name, "D", ties, value=0):
+                    faults.append(f"{spare.name}/ENA: its flop {owner.name} has D not tied low")
+            elif spare.role == "enable":
+                pins += 1
+                gates = {s.name for s in cells if s.role == "gate"}
+                loads = layout.loads(layout.pin_net.get((spare.name, macro.outputs[0])))
+                if not loads or any(load[0] not in gates or load[1] != "ENA" for load in loads):
+                    faults.append(f"{spare.name}: drives more than its module's gate enable")
     report.item("tied", not faults and pins > 0, f"{pins - len(faults)} of {pins} pins",
                 "inputs on own ties, outputs free", faults)
 
@@ -683,7 +706,9 @@ def check_stitched(report, spares, layout, present):
             faults.append(f"{spare.name}/SI: driven by {pin_name(source)}")
         # A spare's QN must reach scan inputs only, so that no functional logic hangs on a spare.
         sinks = layout.sinks(spare.name, "QN")
-        others = [s for s in sinks if not is_chain_sink(layout, s) or s == (spare.name, "SI")]
+        own_gates = {s.name for s in spares.cells if s.module == spare.module and s.role == "gate"}
+        others = [s for s in sinks if not (is_chain_sink(layout, s) or (s[0] in own_gates and s[1] == "ENA"))
+                  or s == (spare.name, "SI")]
         if not sinks:
             faults.append(f"{spare.name}/QN: reaches no scan input")
         elif others:

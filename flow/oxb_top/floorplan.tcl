@@ -146,14 +146,30 @@ unit_region collector [list \
 # Pins
 # Activation buffer on the west edge, weights and descriptors on the west part of the north
 # edge, partial sums on the east edge at the spine, and clocks, resets, ring and scan at the
-# south-west corner. The pin placer orders each interface along its stretch.
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_full_name $port }
+# south-west corner. The pin placer ordered each interface along its stretch up to release 1.2.
+# Chip integration has placed around those pins, so from release 1.3 every pin takes its place
+# in release 1.2's layout (flow/oxb_top/pins.txt, written by scripts/pin_places.tcl). The pin
+# placer would move them with any change of the netlist.
+set file [open flow/oxb_top/pins.txt]
+set placed 0
+foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x0 y0 x1 y1
+    # Shapes are drawn as listed: place_pin would round the centre of an odd width.
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr placed
 }
-set_io_pin_constraint -pin_names [port_names {bank_*}] -region [format "left:%.2f-%.2f" $corner_y [expr {$top_y - 1}]]
-set_io_pin_constraint -pin_names [port_names {wgt_* desc_*}] -region [format "top:%.2f-%.2f" 1 [expr {$tiles_x + 2 * $tile_width}]]
-set_io_pin_constraint -pin_names [port_names {psum_*}] -region [format "right:%.2f-%.2f" [expr {$spine_bottom - 10}] [expr {$north_y + 10}]]
-set_io_pin_constraint -pin_names [port_names {clk rst_n ring_* scan_*}] -region [format "bottom:%.2f-%.2f" 1 $west_x]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1
+close $file
+set ports [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} continue; set bterm }]]
+if {$placed != $ports} {
+    error "pins.txt places $placed pins, the netlist has $ports signal ports"
+}
 
 write_db $build/1_floorplan.odb
