@@ -37,6 +37,7 @@ help:
 	@echo "layout:     place-tile place-top route-tile views-tile route-top clock-top images"
 	@echo "hand-off:   handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, in build/handoff)"
 	@echo "checks:     early check-floorplan checks hold-report equiv equiv-fault scan-sim scan-sim-fault"
+	@echo "            spares-check spares-check-fault start-check own-checks signoff-frozen"
 	@echo "releases:   start (release 1.2 built from its commit) fold-diff"
 	@echo "power:      power-report (power by class, unit, net and bus at both levels, from sign-off's power runs)"
 	@echo "            test (what CI runs)"
@@ -174,17 +175,38 @@ test: port-check signoff-bench-tile signoff-bench-top place-tile ci-route-tile p
 
 ci: test
 
-# Both levels rebuilt to GDS, the hand-off views, every check of the sign-off command at both
-# levels (SIGNOFF_FLAGS=--record records their figures), then the project's own checks. All run
-# even when one fails, and the target fails if any did; SIGNOFF OPEN passes here, and only
-# SIGNOFF PASS is signed off.
+# Release 1.2's layout built from its commit (the frozen tables' start), both levels rebuilt to
+# GDS with spares, the hand-off views, every check of the sign-off command at both levels
+# (SIGNOFF_FLAGS=--record records their figures), then the project's own checks. All run even
+# when one fails, and the target fails if any did; SIGNOFF OPEN passes here, and only SIGNOFF
+# PASS is signed off.
 SIGNOFF_FLAGS ?=
-signoff: route-tile views-tile route-top handoff
+signoff: start route-tile views-tile route-top handoff
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_tile.toml || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_top.toml || status=1; \
-	$(MAKE) --no-print-directory checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks own-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
+
+# The project's checks beside sign-off, each seen to fail on a bad input by its -fault target
+OWN_CHECKS := start-check spares-check spares-check-fault equiv equiv-fault scan-sim scan-sim-fault \
+    reset-check port-check bench-probe
+.PHONY: own-checks
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# Sign-off's frozen check of both levels against release 1.2's layout, as CI runs it
+.PHONY: signoff-frozen
+signoff-frozen: start route-tile route-top
+	$(SIGNOFF_RUN) signoff/oxb_tile.toml --only frozen --out $(BUILD)/signoff/oxb_tile.frozen
+	$(SIGNOFF_RUN) signoff/oxb_top.toml --only frozen --out $(BUILD)/signoff/oxb_top.frozen
+
+test: start-check route-tile route-top spares-check spares-check-fault signoff-frozen bench-probe
 
 # Earlier releases, built from their own commits
 include scripts/start.mk
