@@ -287,6 +287,41 @@ before it.
        and the first byte after each reset.
      - ``test=read_ring_reset``, ``test=read_core_reset``
      - none
+   * - 13
+     - With whole spare modules ``dont_touch``, scan stitching connects SI
+       and QN by database edits that a ``dont_touch`` instance refuses, and
+       the top's clock tree stage moves every sink to a tap and swaps gate
+       masters there. Both levels stop at stitching or at the tree.
+     - serious
+     - ``dont_touch`` on spare gates, ties and the enable inverter only.
+       Spare flops and gates stay free. The top's tree stage leaves spare
+       gates where they are, uncopied and without a tree of their own.
+     - both levels built through routing, and ``make spares-check`` on
+       the final DEFs (every listed spare present, unmoved, tied, and
+       flops stitched and clocked)
+     - none planted. ``make spares-check-fault`` shows the check failing
+       on a moved spare and a cut tie.
+   * - 14
+     - The tile core is at 68.09% and the utilization check allows up to
+       68.5%, about 8.8 um² in an outline that cannot grow. Eight lean
+       modules (96 cells, 10.5 um²) already read 68.58%, before hold
+       buffers on new chain links.
+     - serious
+     - Tile spares are gates and ties only (no flop, no gate, so no chain
+       link and no clock load), five modules of 0.98 um².
+     - the utilization check and the spare check on the final tile
+     - none planted (the utilization check fails on its own figure)
+   * - 15
+     - A clocked scan flop draws about 2 uW at 1.35 GHz whatever its data,
+       so about 410 clocked spare flops at both levels add about 0.8 mW
+       against a margin of 0.24 mW, and a disabled clock gate still loads
+       the tree (2.27 fF, about 2 uW).
+     - serious
+     - Spare flops only at the top, 40 of them behind ten spare gates that
+       shut themselves. Power by class with the spares named.
+     - ``make power-report`` by class on the final layouts, the power goal
+       in sign-off
+     - none planted (the power goal fails on its own figure)
    * - 16
      - With the read-back in ``rtl/``, two faults of release 1.1 (rows 2.2
        and 4) no longer apply to the ring node, the four faults of release

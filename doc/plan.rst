@@ -280,6 +280,51 @@ top's core domain, so a core chain holds about 3,800 flops, which is 38 us of sh
 per pattern at 10 ns. The ring chain holds the ring's few hundred flops and
 finishes first.
 
+Spare cells
+===========
+
+From release 1.3 both levels carry spare cells, so that a later fix can be made in the metal
+layers alone. They are inserted by the layout flow after the first global placement and never
+seen by synthesis. Each spare module is a small block of cells placed FIXED side by side in two
+rows, with its own tie cells. Every input of a spare gate is tied low and every output is open,
+and the gates and ties are ``dont_touch``, so no later stage resizes or removes them. The mix
+follows each level's cell histogram:
+
+===== ==========================================================================================
+Level Cells of one module
+===== ==========================================================================================
+top   ``TIEHIx1``, ``TIELOx1``, ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``, ``AND2x2``,
+      ``AND3x1``, ``OR2x2``, ``NAND2x1``, ``NOR2x1``, ``AO21x1``, ``AO32x1``, ``OA22x2``,
+      ``OA331x1``, ``OA332x1`` (16 cells, 2.70 x 0.54 um)
+tile  ``TIEHIx1``, ``TIELOx1``, ``INVx1``, ``INVx2``, ``BUFx2``, ``AND2x2``, ``OR2x2``,
+      ``NAND2x1``, ``NOR2x1``, ``AO21x1``, ``AO32x1``, ``XOR2x2`` (12 cells, 0.98 um²)
+===== ==========================================================================================
+
+At the top one module sits in every 30 um square of the core that holds rows, and more are
+added wherever a row point is still more than 28 um from a module, so that every standard cell
+of the top lies within 30 um of a complete module. Channels between tiles hold no rows and so no
+spares. A module that falls inside a unit region joins that region.
+
+Eight top modules, where the top has the most flops within reach, also carry four scan flops
+(``SDFHx1``) behind a spare clock gate (``ICGx2``) on ``clk``, and the two modules nearest the
+ring node carry four on ``ring_clk``. The gate's test enable is ``scan_en``, so the flops shift
+with their chain. Its functional enable is the output of the module's first spare flop through an
+inverter, and that flop's D is tied low, so the gate shuts itself within one cycle of power-up or
+of a scan load and stays shut, and the flops draw no clock power while unused. A gate with its
+enable tied low would leave the flops without a clock in capture mode and the chain links behind
+them untimed. The spare flops of a module sit at the end of one chain, ahead of its ``scan_out``
+port, so that no functional register's scan input depends on a register that synthesis never
+made. A later change that uses a spare flop rewires the gate's enable in metal, and neither the
+tree nor a chain changes.
+
+The tile takes only spare gates and ties, in five modules at fixed places of the core, because
+its core may not grow and its utilization must stay below 68.5%. It has no spare flop and no
+spare clock gate, so no chain link and no clock load is added.
+
+The spare stage writes each level's list of spares (module, instance, cell, place, role,
+clock), which the clock tree and stitching stages, the spare check, the power report and the
+hand-off read. Spares are found from that list and never by name.
+
 Floorplan and clocking
 ======================
 
