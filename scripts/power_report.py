@@ -268,7 +268,8 @@ def main():
     # Spare cells from the insertion stage's list, never by name
     if args.spares:
         roles = {"gate": "spare cells: clock gates", "flop": "spare cells: flops",
-                 "logic": "spare cells: logic and ties", "tie": "spare cells: logic and ties"}
+                 "logic": "spare cells: logic and ties", "tie": "spare cells: logic and ties",
+                 "enable": "spare cells: clock gates"}
         listed = 0
         for line in open_text(args.spares):
             fields = line.split()

@@ -49,3 +49,12 @@ spares-check-fault:
 	    echo "spares-check-fault: FAIL, the check did not fail unmoved and tied on $(SPARES_FAULT_DEF)"; \
 	    exit 1; \
 	fi
+
+# Pictures of both levels with their spares marked, drawn by KLayout from the final DEFs
+SPARES_PICTURE_LEFS = $(shell echo 'source flow/platform.tcl; puts [join [concat $$tech_lef $$cell_lefs] ,]' | tclsh),$(BUILD)/oxb_tile/oxb_tile.lef
+doc/images/%_spares.png: $(BUILD)/%/final.def $(BUILD)/%/spares.txt flow/spares_picture.py
+	$(call logged,klayout -zz -r flow/spares_picture.py -rd def=$< -rd spares=$(BUILD)/$*/spares.txt \
+	    -rd lefs=$(SPARES_PICTURE_LEFS) -rd image=$@ -rd pixels=$(if $(filter oxb_top,$*),1400,500),$(BUILD)/$*/image_spares.log)
+
+.PHONY: spares-images
+spares-images: doc/images/oxb_top_spares.png doc/images/oxb_tile_spares.png
