@@ -15,6 +15,15 @@ stretches from ``scripts/pin_table.py`` on the top's ``final.def``, clock
 arrivals from ``make checks``, power and drop from the sign-off command. The
 pins have not moved since the floorplan of commit ``e5d0668``.
 
+Release 1.3 lays both levels out anew with spare cells and draws every pin
+where release 1.2 has it (sign-off's frozen check at both levels). Its own
+figures come from the release 1.3 run (runs.csv rows 86 to 89): clock
+insertion 382.7 ps and skew 40.4 ps at the slow corner (240.6 and 26.6 ps
+fast) over every flop of both levels, ``ring_clk`` 124.6 and 68.0 ps, power
+113.57 mW on the workload and 1.12% static drop at the top. The tables of
+clock arrivals per interface below were not measured again for release 1.3;
+the hand-off SDC files of each release carry that release's arrivals.
+
 Ports
 =====
 
@@ -291,12 +300,58 @@ ideal supplies at every M9 pin shape, and each tile 0.24% (1.7 mV) from its
 M5 pins, so the block uses 1.36% of the 3%. The chip's grid and bumps come
 on top of that.
 
+Spare cells and metal-only changes
+==================================
+
+Release 1.3 is a base for later changes in the metal layers alone. Both levels hold spare
+modules placed FIXED by the layout flow (specification, Spare cells), and each level's hand-off
+folder has its spare list, ``spares.csv`` (instance, cell, place, orientation, module, role,
+clock), written by the spare check from the insertion list and the final DEF.
+
+========================== ======================================== ============================
+Figure                     ``oxb_top``                              ``oxb_tile``
+========================== ======================================== ============================
+modules                    44 (10 with flops)                       5
+spare cells, share         774, 1.33%                               60, 0.63%
+spare flops, gates         32 on ``clk`` behind 8 gates, 8 on       none
+                           ``ring_clk`` behind 2 gates
+farthest cell from a       28.3 um                                  22.3 um
+complete module
+========================== ======================================== ============================
+
+The figures are from the release 1.3 run (``make spares-check``). To use a spare gate, a later
+change disconnects its inputs from the module's tie net and connects them, and its output, by new
+wires. A spare flop is used by moving its D from the tie and its gate's enable from the module's
+enable inverter to the new enable. The flop already sits in a chain (at the end of chains 0 to 7,
+or of chain 8 for ``ring_clk``) and on a clocked gate, so neither a chain nor the clock tree
+changes. The module's first flop drives the enable inverter, so it is the last flop of a module to
+take into use.
+
+The release 1.2 ECO, rebuilt from its commit, shows what the router does in such a change
+(``scripts/route_diff.py`` on its start and final tops). The stage destroyed and routed 274 nets.
+The router also rebuilt 10 signal nets that it was not given, each with an M2 piece where a new
+wire, via or patch now lies, all in the ring and configuration corner, and jogged them over M3
+and M4. No clock or supply net moved. Sign-off's ``nets_rerouted`` of 366 also counts the 82 nets
+that the patch deleted. Setting the other nets ``dont_touch`` changed nothing, and setting their
+wires FIXED left 57 M2 violations and one open at four places with more nets than tracks. A
+metal-only change therefore needs a list of neighbours that may move, agreed before the run and
+counted in its ``[frozen]`` table, or new connections kept away from crowded M2, and every run is
+checked with ``route_diff.py``.
+
+The flat worst setup path of release 1.2 moved to ``wgt_data[234]`` into the weight FIFO (+25.3
+ps, 1.26 ps less than on the 1.1 top), on a path the ECO did not touch. Every cell, net and the
+capture clock of that path are the same in both layouts. The port budgets refer to the register
+nearest the mean clock arrival, and re-extraction around the ECO's wires changed 29 clock nets'
+capacitance by up to 0.4 fF, which moved the mean by 0.85 fs and picked another register, 1.26 ps
+later in its late arrival. Every input port moved by the same 1.26 ps. An ECO's port slacks are
+therefore compared with the start's against the same reference register.
+
 What was not checked
 ====================
 
 - The deck ran on the sample of windows that the sign-off command draws at
-  its default seed, 130 of the top's 648. The other 518 windows were not run
-  (``runs/top_signoff.rst``).
+  its default seed, and in release 1.3 on four more seeds
+  (``runs/top_signoff.rst``). Windows outside those samples were not run.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, extracted no devices, and did not look inside the tiles at the
   top.

@@ -45,6 +45,16 @@ and ends with a run of the top's own core flops ahead of ``scan_out[k]``.
 Chain 8 holds the ring domain's flops alone, so no chain crosses between
 ``clk`` and ``ring_clk``.
 
+From release 1.3 each core chain ends with the four spare flops of one spare
+module, the modules dealt to the chains from west to east, and chain 8 ends
+with the eight spare ``ring_clk`` flops of the two modules beside the ring
+node (specification, Spare cells). The spare flops sit behind their own clock
+gate, whose test enable is ``scan_en``, so they shift like every other flop.
+They go last because no functional register may have a register that
+synthesis never made in its scan input: sign-off's equivalence from synthesis
+could not decide ten spare flops placed within the runs. The tile has no spare
+flop, and its chains are as before.
+
 The runs are stitched by location after global placement, before the clock
 tree exists. A shift link between flops on two clock leaves needs hold delay
 at the fast corner where one within a leaf does not, so the clock tree stage
@@ -54,67 +64,28 @@ the flops of a leaf keep their run order, and the run's last flop stays last.
 Lengths do not change. Links across leaves fell from 10,627 to 2,078 and the
 shift paths' hold buffers from 1,579 to 318 (``runs/top_hold.rst``).
 
+The lengths below are release 1.3's (release 1.3 run, ``build/oxb_top/scan_chains.txt``). Top
+flops include the four spare flops at the end of each core chain and the eight at the end of
+chain 8. Inversion follows from each chain's length and the inverter pairs of its links, as the
+shift simulation reports it.
+
 ===== ========= ================================= ======= ==========
 Chain Top flops Tile chains (tile.chain)          Flops   Inverting
 ===== ========= ================================= ======= ==========
-0     1,929     0.0 0.1 0.2 0.3 1.0 1.1           4,169   yes
-1     1,929     1.2 1.3 2.0 2.1 2.2 2.3           4,168   no
-2     1,929     3.0 3.1 3.2 3.3 4.0 4.1           4,169   yes
-3     1,928     4.2 4.3 5.0 5.1 5.2 5.3           4,167   yes
-4     1,929     6.0 6.1 6.2 6.3 7.0 7.1           4,169   yes
-5     1,929     7.2 7.3 8.0 8.1 8.2 8.3           4,168   no
-6     1,929     9.0 9.1 9.2 9.3 10.0 10.1         4,169   yes
-7     1,928     10.2 10.3 11.0 11.1 11.2 11.3     4,167   yes
-8     114       none (ring domain)                114     no
+0     1,838     0.0 0.1 0.2 0.3 1.0 1.1           4,078   no
+1     1,837     1.2 1.3 2.0 2.1 2.2 2.3           4,076   no
+2     1,837     3.0 3.1 3.2 3.3 4.0 4.1           4,077   yes
+3     1,837     4.2 4.3 5.0 5.1 5.2 5.3           4,076   no
+4     1,838     6.0 6.1 6.2 6.3 7.0 7.1           4,078   no
+5     1,837     7.2 7.3 8.0 8.1 8.2 8.3           4,076   no
+6     1,837     9.0 9.1 9.2 9.3 10.0 10.1         4,077   yes
+7     1,837     10.2 10.3 11.0 11.1 11.2 11.3     4,076   no
+8     122       none (ring domain)                122     no
 ===== ========= ================================= ======= ==========
 
-The top has 15,544 scan flops of its own and the tiles 17,916, so the nine
-chains hold 33,460 flops.
-
-Shift simulation
-================
-
-``make scan-sim`` (or ``scan-sim-tile`` and ``scan-sim-top``) pushes a known
-pattern through every chain of the netlist of each level's last layout stage
-and fails on any chain that does not hand it back exactly. The stage is set
-by ``LAST_STAGE_oxb_tile`` and ``LAST_STAGE_oxb_top``, the same variables
-that the equivalence check follows, and ``scripts/write_netlist.tcl`` writes
-the netlist from that stage's database. The top runs with the tile's netlist
-of the same stage, so the core chains pass through the tiles' own cells and
-not through a model of them.
-
-Cell models without delays are made from the kit's Liberty at run time under
-``build/scan_sim/``. Clock gates get no model from Liberty, so the project's
-own ``tb/models/ICGx1_ASAP7_75t_L.v`` is used. The clock tree stage and
-repair put other sizes and Vts of the gate into the netlist (``ICGx3`` to
-``ICGx5``, LVT and SLVT), and ``scripts/scan_clock_gates.py`` writes a copy of
-the ``ICGx1`` model under each of their names for the run. The simulator runs
-in four states with timing checks and specify blocks off, and every flop
-starts unknown.
-
-The testbench (``tb/oxb_scan_tb.sv``, with ``OXB_SCAN_TOP`` defined for the
-top) holds ``scan_en`` at 1, releases both resets, holds the functional inputs
-at 0 and runs both clocks at 10 ns. Chain lengths come in as plusargs from
-the chain file. Each chain gets 64 pattern bits:
-
-========= =========================================================
-Bits      Pattern
-========= =========================================================
-0 to 15   alternating, starting with 0
-16 to 31  a walking one at bit 16 + chain
-32 to 47  a walking zero at bit 32 + chain
-48 to 63  a 16-bit LFSR sequence seeded by the chain number
-========= =========================================================
-
-Bit ``k`` goes in on the falling edge before rising edge ``k + 1``. After
-``length + k`` rising edges, ``scan_out`` must show bit ``k``, inverted if the
-chain's length is odd. The check compares all 64 bits of every chain, and an
-unknown value counts as wrong. Because the walking bits sit at a place that
-depends on the chain, a chain that reaches another chain's output fails too.
-
-Note that the alternating bits alone would pass a chain one flop short,
-because the shift by one and the lost inversion cancel. The walking one and
-the LFSR bits catch it (see the faults below).
+The top has 14,820 scan flops of its own (40 of them spares) and the tiles 17,916, so the nine
+chains hold 32,736 flops. Releases 1.1 and 1.2 had 4,167 to 4,169 flops in the core chains and
+114 in chain 8.
 
 Results
 -------
@@ -139,6 +110,11 @@ the placed netlists and 6 s on the latest ones, with the cell models and the
 netlists written afresh, so it adds seconds to CI. The tile's bench was also
 run once in Verilator (two states, random start) on the placed netlist, with
 the same result. The top's was not.
+
+In the release 1.3 run, ``make scan-sim`` shifted 64 bits through all four
+chains of the routed tile and all nine of the routed top with the spare flops
+at the chain ends: every chain handed them back, and the run with one flop
+cut out of a tile chain failed as it must.
 
 The read-back ECO of release 1.2 adds no register, so its top has the same
 chains. The ECO stage traces chain 8 through the routed database (114 flops)

@@ -84,3 +84,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 83,oxb_tile,release 1.2 run: signoff --release on the build of row 80 (SIGNOFF PASS),+32.2,0.0,+9.4 (fast),,0,0,1452.2 (no taps),9483,9.6,,54617ba,runs/tile_signoff.rst
 84,oxb_top,release 1.2 run: signoff --release on the build of row 81 (SIGNOFF PASS),+26.6,0.0,+11.4 (fast),,0,0,9559.4 (no taps),57575,1.9,53.64,54617ba,runs/top_signoff.rst
 85,oxb_top_eco,"release 1.2 run: signoff --release on the build of row 82 (SIGNOFF PASS, frozen 10/10, goals 6/6, faults 4/4)",+28.0,0.0,+11.4 (fast),,0,0,9567.8 (no taps),57645,1.9,53.64,54617ba,runs/top_signoff.rst
+86,oxb_tile,"release 1.3 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone, 60 spare cells in 5 modules (SIGNOFF PASS, frozen against release 1.2)",+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,a8294f6,runs/tile_signoff.rst
+87,oxb_top,"release 1.3 run: make signoff, the folded RTL laid out anew with 774 spare cells (SIGNOFF PASS, faults 17/17, frozen against release 1.2, whole block 113.57 mW)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),58408,1.77,53.67,a8294f6,runs/top_signoff.rst
+88,oxb_tile,release 1.3 run: signoff --release on the build of row 86 (SIGNOFF PASS),+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,a8294f6,runs/tile_signoff.rst

@@ -117,3 +117,19 @@ The tile did not change in release 1.2. On a fresh clone of ``54617ba``,
 ``SIGNOFF PASS oxb_tile: 27 passed`` with the same figures, and
 ``signoff run -j 8 signoff/oxb_tile.toml --release`` on that build passed
 (28 passed, record 14 of 14, 273 s).
+
+Release 1.3 run: clean checkout of ``a8294f6`` (rows 86 and 88)
+----------------------------------------------------------------
+
+The tile was laid out anew with five spare modules (60 cells: gates and ties, inputs tied low,
+FIXED, ``dont_touch``) inserted after global placement. ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` ended SIGNOFF PASS (28 passed), and ``signoff run signoff/oxb_tile.toml
+--release`` SIGNOFF PASS (29 passed), frozen against release 1.2's tile::
+
+   PASS  frozen       4 of 4 items passed
+   figures: synth_cells=7832 die_area_um2=2279.5 core_area_um2=2154.9 cell_area_um2=1448.9 power_mw=4.9916 setup_slack_ns=0.032073 hold_slack_ns=0.008577
+   SIGNOFF PASS oxb_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+Own checks on the same build: utilization 67.94% (68.09% before), spare check PASS (5 of 5
+modules complete, no clocked spare, 22.3 um from any cell to a module), equivalence with the RTL
+(0 spare registers, none listed), scan shift through the four chains.

@@ -180,3 +180,37 @@ route stage and were not tried. The input hold cells follow from the
 specification's minimum input delay of 0 with 5% derates; useful skew on
 the read-data registers was not tried. The tiles were not changed (5.01 mW
 each).
+
+Release 1.3: re-layout with spare cells
+---------------------------------------
+
+``make power-report`` (``scripts/power_report.py`` on sign-off's power runs of the release 1.3 run,
+rows 86 and 87) gives the spares classes of their own, taken from the insertion lists. Release
+1.2's column is row 73's (the ECO added 0.0016 mW of logic to it).
+
+============================= ========= =========
+Top's own cells (mW)          1.2       1.3
+============================= ========= =========
+spare clock gates and enables (none)    0.004 (10 gates, 10 inverters)
+spare flops                   (none)    0.000 (40)
+spare logic and ties          (none)    0.001 (714, leakage)
+clock tree                    5.13      5.35
+clock gates                   3.46      3.36
+flops                         18.31     18.12
+repair and wire buffers       14.66     15.85
+port buffers                  0.36      0.41
+hold cells                    1.96      1.64
+inverters and buffers of      5.88      5.06
+synthesis
+other logic                   3.89      3.88
+total                         53.64     53.67
+hold cells (count)            6,099     5,241
+============================= ========= =========
+
+The tile reads 4.99 mW (sign-off, row 86; 5.01 in release 1.2), its 60 spare cells under 0.001
+mW, so the twelve tiles take 59.90 mW and the block 113.57 mW, 0.43 mW within the goal of 114 mW
+(1.2: 113.76). No recovery attempt was needed. The spare gates' clock pins load the tree's last
+stage, whose switching is booked to the clock tree class: ten ``ICGx2`` pins of about 2.3 fF add
+about 2 uW each by the design review's estimate, which this report does not split out. The
+re-layout moved more than the spares: repair buffers rose by 1.19 mW and hold cells fell by 858
+cells and 0.32 mW.

@@ -347,3 +347,38 @@ lies inside the tiles. The clock arrival that the port budget counts from is
 the same in both (the hand-off SDC files agree to 0.4 ps on ``ring_clk``
 alone). The 1.1 ps were not traced further. The deck ran on 130 of the die's
 648 windows; the other 518 were not run.
+
+Release 1.3: first trials
+-------------------------
+
+The first build of the folded design, without spares, ran ``--only faults,crossings``: faults 17
+of 17 (423 s) and crossings 8 of 8, the read-back crossing among them. The first trial with
+spares (a whole run, ``--out build/signoff/t_top1``) failed four checks::
+
+   error registers: 10 of 14802 registers' next states are undecided: spare_m0_sdfh_3, spare_m12_sdfh_3, ...
+   fail pins: 1727 changes: bank_rdata[0] (was M6 0.0 33.92 0.069 33.952, is M4 0.0 23.328 0.084 23.352), ...
+   fail endpoints/func: 10 endpoints are unconstrained: u_collector.g_entry[0].g_column[8].column_q[100]$_DFF_P_/SI, ...
+   fail excepted_endpoints: 336, recorded as 304 (within 0.02)
+
+The undecided registers were the spare flops whose QN fed a functional flop's scan input; spare
+runs now end their chains. The pin placer had placed every pin anew for the folded netlist; the
+floorplan now draws each pin as release 1.2 has it. The unconstrained endpoints were the scan
+inputs behind spare flops, which had no clock in capture because their gate's enable was tied
+low (and none in shift either, where the timer passes no edge through a gate held open); the
+gate's enable is now its first flop's Q, with that flop's D tied low. The record miss was the
+figure of the release 1.2 record. A second trial (``--only equiv,frozen,constrained,slack,clocks,
+electrical``) passed all but frozen, where ``place_pin`` had rounded 738 pins 0.069 um wide to
+0.070 um; the floorplan now draws the pin shapes directly.
+
+Release 1.3 run: clean checkout of ``a8294f6`` (rows 87 and 89)
+----------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (45 minutes 22 seconds) ended SIGNOFF PASS at
+the top, 31 passed, the own checks all passing::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  faults       17 of 17 items passed, 418 s
+   figures: ... cell_area_um2=9674.3 power_mw=113.57 setup_slack_ns=0.039648 hold_slack_ns=0.003984 timed_endpoints=74158
+   SIGNOFF PASS oxb_top: 31 passed; not applicable: antenna, rebuilt, record
