@@ -20,6 +20,7 @@ floorplan               ``flow/LEVEL/floorplan.tcl``   ``1_floorplan.odb``
 power grid              ``flow/LEVEL/pdn.tcl``         ``2_pdn.odb``
 scan flop swap          ``flow/scan_swap.tcl``         ``3_scan_swap.odb``
 first global placement  ``flow/global_place.tcl``      ``4_global.odb``
+spare cells             ``flow/spares.tcl``            ``4_spares.odb``, ``spares.txt``
 scan stitching          ``flow/scan_stitch.tcl``       ``5_scan_stitch.odb``, chain lengths
 placement               ``flow/place.tcl``             ``6_place.odb``, ``6_place.def``
 clock tree and repair   ``flow/cts.tcl``               ``7_cts.odb``
@@ -58,6 +59,12 @@ Setting                    Use
 ``route_seed``             router seed
 ``fill_cells``             fill and decap cells for the rows
 ========================== ===================================================
+
+From release 1.3 the spare stage places FIXED spare modules after the first global
+placement (specification, Spare cells) and writes the list ``spares.txt`` that later stages
+read: stitching puts the spare flops at the chain ends, and the top's clock tree stage leaves
+the spare gates where they are, uncopied and without a tree of their own. The top's floorplan
+draws every signal pin where release 1.2 has it (``flow/oxb_top/pins.txt``).
 
 Placement runs in this order: the stitched design is placed once more, ports
 get ``BUFx2`` buffers, slew and load are repaired, the placement is legalized
