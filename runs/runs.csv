@@ -87,3 +87,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 86,oxb_tile,"release 1.3 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone, 60 spare cells in 5 modules (SIGNOFF PASS, frozen against release 1.2)",+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,a8294f6,runs/tile_signoff.rst
 87,oxb_top,"release 1.3 run: make signoff, the folded RTL laid out anew with 774 spare cells (SIGNOFF PASS, faults 17/17, frozen against release 1.2, whole block 113.57 mW)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),58408,1.77,53.67,a8294f6,runs/top_signoff.rst
 88,oxb_tile,release 1.3 run: signoff --release on the build of row 86 (SIGNOFF PASS),+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,a8294f6,runs/tile_signoff.rst
+89,oxb_top,"release 1.3 run: signoff --release on the build of row 87 (SIGNOFF PASS, 32 passed: frozen 7/7, faults 17/17, record 18/18); drc at seeds 11 to 14 beside it, each 130 of 648 windows, pass",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),58408,1.77,53.67,a8294f6,runs/top_signoff.rst

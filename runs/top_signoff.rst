@@ -382,3 +382,24 @@ the top, 31 passed, the own checks all passing::
    PASS  faults       17 of 17 items passed, 418 s
    figures: ... cell_area_um2=9674.3 power_mw=113.57 setup_slack_ns=0.039648 hold_slack_ns=0.003984 timed_endpoints=74158
    SIGNOFF PASS oxb_top: 31 passed; not applicable: antenna, rebuilt, record
+
+``signoff run signoff/oxb_top.toml --release`` on that build (38 minutes 54 seconds, beside the
+DRC draws below) ended SIGNOFF PASS, 32 passed, with ``frozen`` 7 of 7, ``faults`` 17 of 17 and
+``record`` 18 of 18. The tile's ``--release`` run ended SIGNOFF PASS, 29 passed (267 s).
+
+DRC draws
+---------
+
+Beside the release run, ``signoff run signoff/oxb_top.toml --only drc --seed N --out
+build/signoff/oxb_top.drcN`` ran on the same GDS at four more seeds. Each drew 130 of the die's
+648 windows and passed; the markers of the 14 or 15 stock rules that stock blocks break too are
+not judged::
+
+   seed 11: PASS drc 3 of 3, 258 rules, 81,261 stock markers, 2,401 s
+   seed 12: PASS drc 3 of 3, 258 rules, 77,965 stock markers, 2,395 s
+   seed 13: PASS drc 3 of 3, 258 rules, 79,325 stock markers, 2,420 s
+   seed 14: PASS drc 3 of 3, 258 rules, 84,227 stock markers, 2,424 s
+
+The report gives the number of windows but does not name them, so how far the five draws
+(the default seed and these four) overlap is not known; at most 650 window runs were made over
+648 windows, and windows outside every draw were not run.

@@ -13,15 +13,55 @@ own clock writes the configuration. The design holds no SRAM.
 
 ![Routed top: twelve tiles north and south of the spine](doc/images/oxb_top_routed.png)
 
-**Release 1.3 in progress.** Release 1.3 is a base-layer re-layout with spare
-cells. Its first step, the fold, is in: `rtl/`, `tb/oxb_top_tb.sv` and
-`constraints/` are release 1.2's patched copies (`make fold-diff` compares
-them with those of a build of `54617ba`, `runs/fold_diff.txt`), the top's
-design file takes release 1.2's twelve bench runs, and its sign-off
-configuration the read-back crossing and all seventeen faults. The ECO
-machinery of release 1.2 (`eco/`, the ECO's design file and sign-off
-configuration) has left the head. Until release 1.3 is signed off, what
-`make` builds from this checkout is not a signed-off layout.
+**Release 1.3** is commit `a8294f6`, the base for the chip's next
+base-layer tape-out. On a fresh clone of it with an empty build folder,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` (45 minutes 22 seconds)
+built release 1.2's layout from its commit (the frozen tables' start, DEF
+hashes as recorded), laid both levels out anew from the folded RTL with
+spare cells, wrote the hand-off views and spare lists, ran the whole
+sign-off command at both levels (SIGNOFF PASS: tile 28 passed, top 31
+passed with faults 17 of 17 and frozen against release 1.2) and the own
+checks (all pass). `signoff run signoff/NAME.toml --release` on that build
+then ended SIGNOFF PASS at both levels: tile 29 passed, top 32 passed
+(frozen 7 of 7, faults 17 of 17, record 18 of 18), and sign-off's DRC on
+four more draws of the top's windows (seeds 11 to 14, 130 of 648 each)
+passed (rows 86 to 89 of `runs/runs.csv`,
+`runs/tile_signoff.rst`, `runs/top_signoff.rst`). `signoff/pending` lists
+no open item. Later commits change only documents, run records, the
+pictures and the script that draws the spare pictures.
+
+![Routed top with its spare cells: logic modules red, modules with spare flops blue](doc/images/oxb_top_spares.png)
+
+What changed in release 1.3:
+
+- The fold. `rtl/`, `tb/oxb_top_tb.sv` and `constraints/` are release 1.2's
+  patched copies (`make fold-diff`, `runs/fold_diff.txt`). The top's design
+  file takes 1.2's twelve bench runs, and its sign-off configuration the
+  read-back crossing and all seventeen faults (review row 16). The one-byte
+  slip behind a commit of release 1.1 is gone from the base. The ECO
+  machinery of 1.2 has left the head; `scripts/eco_patch.py` and
+  `flow/oxb_top/eco.tcl` stay for later changes.
+- Spare cells (specification, Spare cells). The top has 44 modules of its
+  most used gates with their own ties, 774 cells (1.33% of its 58,408),
+  every top cell within 28.3 um of a complete module, none in a channel.
+  Ten modules carry 40 scan flops behind ten spare clock gates (32 on
+  `clk`, 8 on `ring_clk`) at the ends of the nine chains. Each gate's test
+  enable is `scan_en`, and its functional enable is its first flop's Q with
+  D tied low, so it shuts itself within a cycle. The tile has five modules
+  of gates and ties, 60 cells, at 67.94% utilization. `make spares-check`
+  checks every listed spare present, unmoved, tied, stitched and clocked
+  and measures share, mix and coverage (seen failing on a moved spare and a
+  cut tie). Three faults of the first trial shaped this design
+  (`runs/top_signoff.rst`): the pin placer moved 1,727 pins, a gate with its
+  enable tied low left ten chain links unclocked in capture, and sign-off's
+  equivalence could not decide spare flops inside the runs.
+- Pins and outline. The top's pins are drawn where release 1.2 has them
+  (`flow/oxb_top/pins.txt`, from `scripts/pin_places.tcl`); the tile keeps
+  its pin order. Both sign-off configurations have a `[frozen]` table
+  against release 1.2's layout (ports, pins, pin order, outline, and the
+  top's M8, V8 and M9).
+- Power: 113.57 mW for the block (tiles 59.90, top 53.67), within 114 mW.
+  The spares take 0.005 mW in sign-off's power run (`make power-report`).
 
 **Building earlier releases.** Each release builds from its own commit: in
 a fresh clone, check out `a94a754` (1.0), `67168e9` (1.1) or `54617ba` (1.2),
@@ -54,7 +94,8 @@ over the ring (op 2 reads a register, the node answers in the read's place
 with op 3 and the value as the core uses it, and replies pass every node;
 interface specification, Configuration read-back). It was made as a late
 change to the signed-off block, as a functional ECO on the routed top of
-release 1.1 (`make eco`, `runs/top_eco.rst`):
+release 1.1 (`make eco` at that commit, `runs/top_eco.rst`; the `eco` targets
+and files named here are at commit `54617ba`):
 
 - The RTL, constraints and scripts of 1.1 are unchanged, so `make` still
   rebuilds the 1.1 top, whose DEF hash equals that of the 1.1 release run
@@ -131,35 +172,40 @@ folder (37 minutes on 8 threads), then `signoff run signoff/NAME.toml
 
 ## Targets and results
 
-Release 1.2's figures come from its release run (rows 80 to 85), for the
-ECO's top (`oxb_top_eco`); the tile is release 1.1's, unchanged. Release
+Release 1.3's figures come from its release run (rows 86 to 89); ECO rows
+do not apply to it. Release 1.2's come from its release run (rows 80 to
+85), for the ECO's top (`oxb_top_eco`); the tile is release 1.1's,
+unchanged. Release
 1.1's come from its release run (rows 72 to 75), and release 1.0's are in
 rows 42 to 45. "Row N" is a row of `runs/runs.csv`; "checks" is `make
 checks` (the project's own scripts, `doc/checks.rst`) in that run, on the
 ECO's top through `make eco-layout-checks`.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Run |
-|---|---|---|---|---|
-| Core clock, slow corner (SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty) | 741 ps, setup slack >= 0 | tile +32.2 ps, top +26.6 ps, flat +26.4 ps | tile +32.2 ps, top +28.0 ps, flat +25.3 ps | sign-off, checks |
-| Hold, fast corner | >= 0 | tile +9.4 ps, top +11.4 ps, flat +9.8 ps | tile +9.4 ps, top +11.4 ps, flat +9.8 ps | sign-off, checks |
-| Shift mode (10 ns) | slack >= 0 | top setup +598.1 ps; flat setup +597.0 ps, hold +9.8 ps | top setup +453.1 ps (the read-back crossing's 741 ps bound); flat setup +442.6 ps, hold +9.8 ps | sign-off, checks |
-| Clock insertion delay, flat over every flop | <= 650 ps | 372.1 ps (slow), 233.6 ps (fast) | 372.1 ps (slow), 233.6 ps (fast) | checks |
-| Clock skew, flat over every flop | <= 120 ps | 40.9 ps (slow), 26.0 ps (fast) over 32,588 registers | 40.9 ps (slow), 26.0 ps (fast); `ring_clk` 65.7 ps, 36.1 ps | checks |
-| Sustained throughput, dilation-2 and stride-2 3x3 mix | >= 85% (goal `bench_sustained_pct`) | 98.7% (7,148 cycles) | 98.7% (7,148 cycles) | sign-off bench, `test=workload` |
-| Read data to operand register | <= 6 cycles | 5 register stages (R0 to R4); read data to the first partial-sum beat, 11 cycles | 5 cycles measured at the operand register of every column (38 loads, `test=operand_latency`); 11 to the first partial-sum beat | `make eco-bench`, sign-off bench |
-| Grant and replay-mask update | 1 cycle | 1 cycle, loop +27.4 ps in synthesis of the table alone | unchanged RTL | row 15 |
-| SLVT share | <= 28% of cells | tile 9.65%, top 1.87%, all 7.03% of 171,371 | tile 9.65%, top 1.86%, all 7.03% of 171,441 | checks |
-| Tile utilization | 68% | 68.09% | 68.09% (tile unchanged) | tile sign-off, checks |
-| Channels between tiles | <= 12 um | 1.98 to 2.12 um, no cells in them | unchanged | checks |
-| Outline | 2:1 rectangle | 354.08 x 177.12 um | unchanged (frozen) | checks, frozen |
-| Die area (locked goals) | tile <= 2,280 um², top <= 62,715 um² | 2,279.5 um², 62,714.3 um² | unchanged | sign-off |
-| Static IR drop | tile 1%, top 2% | tile 0.24%, top 1.12% | tile 0.24%, top 1.12% | sign-off |
-| Power, `test=workload` at the typical corner | at most 114 mW (goal from 1.1) | 113.76 mW (tiles 60.13, top 53.64) | 113.76 mW (top 53.640, +0.0016 mW) | sign-off, `make eco-power-report` |
-| Placed cells | about 173,000 | 171,371 (12 x 9,483 + 57,575) | 171,441 (12 x 9,483 + 57,645) | checks |
-| ECO: cells added, removed, moved | at most 600 and 300 (the ECO's goals) | | 152 added, 82 removed (of the ring node's 185 cone cells), 0 start cells moved | sign-off frozen and goals |
-| ECO: nets rerouted | at most 2,000 | | 366 (274 touched nets routed again) | sign-off frozen and goals |
-| ECO: frozen | ports, pins, pin order, outline, placement, clock tree, M8, V8, M9 | | all unchanged, 82 listed removals | sign-off frozen |
-| ECO: start | the 1.1 layout | | DEF SHA-256 `cdc7c868...` as release 1.1's | `make eco-start-check` |
+| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|---|---|
+| Core clock, slow corner (SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty) | 741 ps, setup slack >= 0 | tile +32.2 ps, top +26.6 ps, flat +26.4 ps | tile +32.2 ps, top +28.0 ps, flat +25.3 ps | tile +32.1 ps, top +39.6 ps, flat +28.9 ps | sign-off, checks |
+| Hold, fast corner | >= 0 | tile +9.4 ps, top +11.4 ps, flat +9.8 ps | tile +9.4 ps, top +11.4 ps, flat +9.8 ps | tile +8.6 ps, top +4.0 ps, flat +3.6 ps | sign-off, checks |
+| Shift mode (10 ns) | slack >= 0 | top setup +598.1 ps; flat setup +597.0 ps, hold +9.8 ps | top setup +453.1 ps (the read-back crossing's 741 ps bound); flat setup +442.6 ps, hold +9.8 ps | flat setup +490.5 ps, hold +3.6 ps | sign-off, checks |
+| Clock insertion delay, flat over every flop | <= 650 ps | 372.1 ps (slow), 233.6 ps (fast) | 372.1 ps (slow), 233.6 ps (fast) | 382.7 ps (slow), 240.6 ps (fast), spare flops included | checks |
+| Clock skew, flat over every flop | <= 120 ps | 40.9 ps (slow), 26.0 ps (fast) over 32,588 registers | 40.9 ps (slow), 26.0 ps (fast); `ring_clk` 65.7 ps, 36.1 ps | 40.4 ps (slow), 26.6 ps (fast); `ring_clk` 68.0 ps, 38.8 ps | checks |
+| Sustained throughput, dilation-2 and stride-2 3x3 mix | >= 85% (goal `bench_sustained_pct`) | 98.7% (7,148 cycles) | 98.7% (7,148 cycles) | 98.7% (7,148 cycles) | sign-off bench, `test=workload` |
+| Read data to operand register | <= 6 cycles | 5 register stages (R0 to R4); read data to the first partial-sum beat, 11 cycles | 5 cycles measured at the operand register of every column (38 loads, `test=operand_latency`); 11 to the first partial-sum beat | 5 cycles on 38 loads (`make bench-probe`) | `make eco-bench`, sign-off bench |
+| Grant and replay-mask update | 1 cycle | 1 cycle, loop +27.4 ps in synthesis of the table alone | unchanged RTL | unchanged RTL | row 15 |
+| SLVT share | <= 28% of cells | tile 9.65%, top 1.87%, all 7.03% of 171,371 | tile 9.65%, top 1.86%, all 7.03% of 171,441 | tile 9.57%, top 1.77%, all 6.94% of 173,416 | checks |
+| Tile utilization | 68% | 68.09% | 68.09% (tile unchanged) | 67.94% (60 spare cells) | tile sign-off, checks |
+| Channels between tiles | <= 12 um | 1.98 to 2.12 um, no cells in them | unchanged | unchanged, no cells in them | checks |
+| Outline | 2:1 rectangle | 354.08 x 177.12 um | unchanged (frozen) | unchanged (frozen against 1.2) | checks, frozen |
+| Die area (locked goals) | tile <= 2,280 um², top <= 62,715 um² | 2,279.5 um², 62,714.3 um² | unchanged | unchanged | sign-off |
+| Static IR drop | tile 1%, top 2% | tile 0.24%, top 1.12% | tile 0.24%, top 1.12% | tile 0.33%, top 1.12% | sign-off |
+| Power, `test=workload` at the typical corner | at most 114 mW (goal from 1.1) | 113.76 mW (tiles 60.13, top 53.64) | 113.76 mW (top 53.640, +0.0016 mW) | 113.57 mW (tiles 59.90, top 53.67; spares 0.005) | sign-off, `make eco-power-report` |
+| Placed cells | about 173,000 | 171,371 (12 x 9,483 + 57,575) | 171,441 (12 x 9,483 + 57,645) | 173,416 (12 x 9,584 + 58,408) | checks |
+| Spare cells, top | 1% to 2% of the top's cells, every cell within 30 um of a module, none in channels | | | 774 (1.33%), 44 modules, 28.3 um, none in channels | `make spares-check` |
+| Spare cells, tile | at least 4 modules, gates and ties only, utilization check | | | 60 (0.63%), 5 modules, no flop or gate | `make spares-check` |
+| Frozen against release 1.2 | ports, pins, pin order, outline; top M8, V8, M9 | | | unchanged at both levels | sign-off frozen |
+| ECO: cells added, removed, moved | at most 600 and 300 (the ECO's goals) | | 152 added, 82 removed (of the ring node's 185 cone cells), 0 start cells moved |  | sign-off frozen and goals |
+| ECO: nets rerouted | at most 2,000 | | 366 (274 touched nets routed again) |  | sign-off frozen and goals |
+| ECO: frozen | ports, pins, pin order, outline, placement, clock tree, M8, V8, M9 | | all unchanged, 82 listed removals |  | sign-off frozen |
+| ECO: start | the 1.1 layout | | DEF SHA-256 `cdc7c868...` as release 1.1's |  | `make eco-start-check` |
 
 The plan's first estimate was about 330,000 cells. The tile synthesizes to
 under a third of the 25,000 cells first estimated for it, and `OC` = 4 is
@@ -173,23 +219,40 @@ command compares with each later run.
 ## What is open
 
 Nothing is on the pending list. These are the known weaknesses, each with
-its figure and where it is recorded. Those of release 1.2 come first.
+its figure and where it is recorded. Those of release 1.3 come first.
+
+- Hold margins fell with the re-layout: the top's sign-off hold slack is
+  +4.0 ps and the flat one +3.6 ps at the fast corner (release 1.2: +11.4
+  and +9.8 ps), against the flow's 10 ps target. Both pass; the flow's hold
+  repair was not rerun with a larger margin.
+- The power margin is 0.43 mW (113.57 mW against 114). The spares' own
+  share is 0.005 mW in sign-off's power run; the load of the ten spare gates'
+  clock pins on the tree is in the clock tree's switching and was not split
+  out (about 2 uW a gate by the review's estimate).
+- Spare gates do not have their functional enable tied low, as the plan
+  first said. Each is the Q of the module's first spare flop, whose D is
+  tied low: with a tied enable, capture mode has no clock at the spare flops
+  and sign-off's `constrained` check failed on the ten chain links behind
+  them. A later change must move that flop last.
+- Spare flops end their chains because sign-off's equivalence from
+  synthesis left ten spare flops inside the runs undecided. The project's
+  own equivalence takes the spares as extra state and checks their number
+  against the list (`tools/equiv_spares.py`), which names them by count,
+  not one by one.
+- The spare check takes its clock and scan traces through one-input buffers
+  and inverters only, and it counts coverage to complete modules' boxes
+  from cell centres.
+- Design review cases 13 to 15 have no planted fault; the spare check, the
+  utilization check and the power goal fail on their own figures.
+- A metal-only change on this base has not been tried. Release 1.2's
+  rebuilt ECO moved 10 nets it was not given, and holding the other wires
+  FIXED left 57 M2 violations (`runs/eco12_routing.rst`).
 
 - Design review case 12 (scan after the ECO) has no fault planted in the
-  ECO's sign-off configuration. The shift simulation through all nine
-  chains of the ECO's top runs in CI and in `make signoff`, and `make
-  scan-sim-fault` shows it failing on a cut chain. Case 10 has none either;
-  the frozen check and the goals fail on their own figures.
-- `scripts/eco_patch.py` compares only the ring node and the ring ports. The
-  RTL patch changes nothing else, and the equivalence runs prove every other
-  register unchanged, but a wider change would need a wider scope.
-- The flat timing check of the ECO's top reads the committed constraints,
-  which differ from the patched copies in a comment alone.
-- The read-back sample (`u_config.cfg_q` to `u_ring.out_data_q`) is now the
-  worst shift-mode setup path, +453.1 ps on its 741 ps bound (1.1: +598.1 ps
-  on another path).
+  sign-off configuration; `make scan-sim-fault` shows the shift simulation
+  failing on a cut chain. Case 10 belongs to release 1.2's ECO.
 - The operand latency (5 cycles) is measured only outside sign-off, since
-  its probe reaches inside the tiles (`make eco-bench`). It matches loads by
+  its probe reaches inside the tiles (`make bench-probe`). It matches loads by
   value, so a word loaded twice in a row counts once, and padding is not
   measured.
 - The release 1.2 bench runs its tests in twelve combined runs, the most
@@ -207,7 +270,7 @@ its figure and where it is recorded. Those of release 1.2 come first.
   specification tells the sequencer not to read such a node.
 - Release 1.1, which stays as built, lets one more byte in behind a write
   header that arrives in the ring cycle in which a commit goes on; nothing is
-  lost. Release 1.2's ring holds it at once.
+  lost. Releases 1.2 and 1.3 hold it at once.
 
 - Hold margins stay near 10 ps at the fast corner (release 1.1: top
   +11.4 ps in sign-off, +9.8 ps flat). The top has 4,926 hold cells
@@ -229,10 +292,10 @@ its figure and where it is recorded. Those of release 1.2 come first.
   in that check. The project's own equivalence run proves the top's bits,
   and the tile's netlist, against the RTL (`doc/equivalence.rst`), with the
   synthesis stages as untrusted hints.
-- The DRC deck ran on 130 of the top's 648 windows, the sample that the
-  sign-off command draws at its default seed. Its "0 violations beyond the
-  stock rules" covers those windows only; the other 518 were not run. The
-  tile's deck ran on the whole tile.
+- The DRC deck ran on 130 of the top's 648 windows at the default seed and
+  on 130 more at each of seeds 11 to 14 in release 1.3, all passing. The
+  report does not name the windows, so the draws' overlap is not known, and
+  windows outside them were not run. The tile's deck ran on the whole tile.
 - ASAP7 has no LVS deck: sign-off traced metal and vias to the cells' pins
   and extracted no devices.
 - Drop is static, with ideal supplies at the M9 pins.
@@ -259,56 +322,57 @@ The test command is
 
 which checks the top's ports at every allowed `OC`, runs the sign-off
 command's design, bench, coverage and mutant checks at both levels, builds
-both levels at full size through detailed routing, runs the sign-off
+both levels at full size to GDS with their spares, runs the sign-off
 command's early checks on each placed DEF, checks the placed design against
 the floorplan and scan targets, proves the last netlist of each level equal
-to the RTL and shifts a pattern through every scan chain. For release 1.2
-it also runs the ECO on the routed 1.1 top, checks the start's DEF hash,
-proves the ECO in two equivalence steps (and sees its fault found), shifts
-through every chain of the ECO's top, checks the frozen list, runs the
-ECO's bench in the simulator and the sign-off command's lock, design and
-bench checks on the ECO's configuration. CI runs it through `.ci/run`, which
-took 14 minutes 40 seconds (`make test` 880 s) on a clean checkout of commit `54617ba` with an empty HOME,
-while the release run shared the machine. It leaves out the sign-off
-command's layout checks and the faults, which `make signoff` runs.
+to the RTL (the spare registers counted against the list) and sees a fault
+found, shifts a pattern through every scan chain, builds release 1.2's
+layout from its commit and checks its DEF hashes, runs the spare check and
+sees it fail on a bad copy, runs sign-off's frozen check at both levels
+against release 1.2, and measures the operand latency. CI runs it through
+`.ci/run`, which took 16 minutes 57 seconds (`make test` 1,016 s) on a clean
+checkout of commit `a8294f6` with an empty HOME, while the release run
+shared the machine. It leaves out the sign-off command's layout checks and
+the faults, which `make signoff` runs.
 
 The sign-off command's faults check puts each serious case of the design
 review back into a copy of the design (`tests/faults/`, one patch each) and
-runs the bench run or own check that must then fail. All thirteen of the
-top's are caught, and the four of the ECO's configuration
-(`doc/design_review.rst` names the fault beside each case).
+runs the bench run or own check that must then fail. All seventeen are
+caught (`doc/design_review.rst` names the fault beside each case).
 
-Other targets: `make bench` (both testbenches in the simulator),
+Other targets: `make bench` (both testbenches in the simulator, every test
+in a run of its own), `make bench-probe` (operand latency),
 `make bench-verilator`, `make bench-oc2`, `make route-proof`, `make model`
 (model checks, outside CI), `make synth-tile synth-top synth-request-table`,
 `make place-tile place-top`, `make route-tile route-top`, `make early`,
 `make check-floorplan`, `make checks` (flat timing, clock, utilization,
 channels, outline, Vt), `make reset-check`, `make equiv`, `make scan-sim`,
-`make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
-`build/handoff`, `doc/integration.rst`), `make eco` (the read-back ECO on
-the routed 1.1 top), `make eco-handoff`, `make eco-checks`, `make
-eco-bench`, `make eco-power-report`, and `make signoff`, which rebuilds both
-levels from scratch to GDS, applies the ECO, writes the hand-off views of
-both levels and of the ECO's top, runs the sign-off command at `oxb_tile`,
-`oxb_top` (the 1.1 top) and `oxb_top_eco`, and then the own checks of both
-tops (70 minutes on 8 threads; pass `SIGNOFF_FLAGS=--record` to record the
-figures). A release then runs `signoff run signoff/NAME.toml --release` at
-all three. Further
-targets: `make port-check`, `make hold-report` (the top's hold cells by
-class and by launching and capturing module), `make power-report` (power of
-both levels by class, unit, net and bus, `runs/top_power.rst`). `make help` lists them all.
+`make spares-check`, `make spares-images`, `make start`, `make start-check`,
+`make fold-diff`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC and
+spare list of both levels in `build/handoff`, `doc/integration.rst`),
+`make own-checks`, and `make signoff`, which builds release 1.2's layout
+from its commit, rebuilds both levels from scratch to GDS, writes the
+hand-off views, runs the sign-off command at `oxb_tile` and `oxb_top`, then
+`make checks` and the own checks (45 minutes on 8 threads; pass
+`SIGNOFF_FLAGS=--record` to record the figures). A release then runs
+`signoff run signoff/NAME.toml --release` at both levels. Further targets:
+`make port-check`, `make hold-report` (the top's hold cells by class and by
+launching and capturing module), `make power-report` (power of both levels
+by class, unit, net and bus, spares named, `runs/top_power.rst`). `make
+help` lists them all.
 
 ## Hand-off
 
 `make handoff` (part of `make signoff`) writes the views that chip
 integration takes over into `build/handoff/oxb_tile` and
-`build/handoff/oxb_top` (release 1.1's top), and `make eco-handoff` those of
-release 1.2's top into `build/handoff/oxb_top_eco`: GDS, LEF, Liberty at the slow, typical and fast
+`build/handoff/oxb_top`: GDS, LEF, Liberty at the slow, typical and fast
 corners, the netlist, SPEF at each corner, stand-alone SDC files of each
 mode at each corner (each clock arrival written as its figure), the tile's
-pin order, and a `MANIFEST` with each file's SHA-256, the commit and the run.
-None of them is committed. `doc/integration.rst` gives the pins, clocks,
-budgets, resets, the ring, the power grid and what was not checked.
+pin order, each level's spare list (`spares.csv`), and a `MANIFEST` with
+each file's SHA-256, the commit and the run. None of them is committed.
+`doc/integration.rst` gives the pins, clocks, budgets, resets, the ring, the
+power grid, the spares and their use in a metal-only change, and what was
+not checked.
 
 ## Tools
 
@@ -329,7 +393,6 @@ sign-off does, and `rumur` (Debian) runs the model checks.
 | `tests/cases/` | generated vectors and their generator |
 | `doc/` | specification (`plan.rst`), interface, design review, flow |
 | `constraints/` | SDC by level and mode |
-| `eco/` | release 1.2: the ECO's RTL, constraint and bench patches and its make include |
 | `flow/` | layout stages and settings |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table and run records |
