@@ -330,9 +330,10 @@ found, shifts a pattern through every scan chain, builds release 1.2's
 layout from its commit and checks its DEF hashes, runs the spare check and
 sees it fail on a bad copy, runs sign-off's frozen check at both levels
 against release 1.2, and measures the operand latency. CI runs it through
-`.ci/run`, which took 16 minutes 57 seconds (`make test` 1,016 s) on a clean
-checkout of commit `a8294f6` with an empty HOME, while the release run
-shared the machine. It leaves out the sign-off command's layout checks and
+`.ci/run`, which passed in 16 minutes 57 seconds (`make test` 1,016 s) on a
+clean checkout of the release commit `a8294f6` with an empty HOME, and in 24
+minutes 55 seconds (`make test` 1,495 s) on commit `9aad688` (records and
+documents since), both while the release run shared the machine. It leaves out the sign-off command's layout checks and
 the faults, which `make signoff` runs.
 
 The sign-off command's faults check puts each serious case of the design
