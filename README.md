@@ -28,7 +28,8 @@ four more draws of the top's windows (seeds 11 to 14, 130 of 648 each)
 passed (rows 86 to 89 of `runs/runs.csv`,
 `runs/tile_signoff.rst`, `runs/top_signoff.rst`). `signoff/pending` lists
 no open item. Later commits change only documents, run records, the
-pictures and the script that draws the spare pictures.
+pictures, the script that draws the spare pictures and the power report's class
+for the spare gates' enable inverters.
 
 ![Routed top with its spare cells: logic modules red, modules with spare flops blue](doc/images/oxb_top_spares.png)
 
