@@ -70,7 +70,7 @@ define equiv_layout_run
 	$(call equiv_check,$(1),$(2) $(notdir $(4)) against $(notdir $(3)),0)
 endef
 
-.PHONY: equiv equiv-tile equiv-top equiv-fault
+.PHONY: equiv equiv-tile equiv-top equiv-fault equiv-spares-fault
 equiv: equiv-tile equiv-top
 
 equiv-tile: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(call equiv_netlist,oxb_tile,$(LAST_STAGE_oxb_tile)) \
@@ -80,10 +80,26 @@ equiv-tile: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(call equiv_n
 	$(if $(filter-out $(EQUIV_BASE_oxb_tile),$(LAST_STAGE_oxb_tile)),$(call equiv_layout_run,$(EQUIV_DIR)/oxb_tile_layout,oxb_tile,$(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)),$(call equiv_netlist,oxb_tile,$(LAST_STAGE_oxb_tile)),tools/equiv_tile_layout.yaml,))
 
 # Spare cells: the RTL run is in mode replace, where the spare flops and gates are registers that
-# no output shows (scan_en is held at 0, so their gates stay shut and their outputs reach only scan
-# inputs). equiv_spares.py passes only when the netlist holds exactly the listed ones more than the
-# reference. The layout run pairs them by name like every other register. Spare gates and ties
-# drive nothing and are not compared.
+# the reference lacks, and it proves the outputs whatever they hold. Its report only counts them,
+# so eqcheck open runs on the same job and names every register that it leaves without a partner.
+# The list comes out once the relation is built (about 12 s on the top), and the search after it
+# is cut short by the budget. equiv_spares.py then gives each spare flop and gate its verdict. A
+# spare that an ECO uses is given as a line 'SPARE_INSTANCE RTL_NAME' in EQUIV_SPARES_USED_<level>.
+# The layout run pairs the spares by name like every other register. Spare logic, ties and enable
+# inverters hold no state and are not named by eqcheck. The tile has no spare flop or gate, so its
+# count alone is checked.
+EQUIV_OPEN_BUDGET ?= 40
+EQUIV_SPARES_USED_oxb_top ?=
+
+# Spare registers of the RTL run in folder $(1) of level $(2), with spare list $(3) and used list $(4)
+define equiv_spares_run
+	@cd "$$(realpath -m $(1))" || exit 1; \
+	sed 's/^budget_wall_s:.*/budget_wall_s: $(EQUIV_OPEN_BUDGET)/' job.yaml > open.yaml; \
+	$(EQUIV) open --config open.yaml open_result > open.txt 2>&1; echo "exit $$?" >> open.txt
+	python3 tools/equiv_spares.py $(1)/report.json $(3) --label $(2) --open $(1)/open.txt \
+	    --reference $(1)/in/ref.v $(if $(4),--used $(4)) > $(1)/spares.log; \
+	status=$$?; grep -v '^pass    ' $(1)/spares.log; exit $$status
+endef
 
 # The tile is a black box at the top, compared at its pins, its scan pins too: stitching puts
 # the top's own flops behind each core chain's last tile, so every tile input keeps its RTL
@@ -91,7 +107,7 @@ equiv-tile: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(call equiv_n
 equiv-top: $(call equiv_netlist,oxb_top,$(EQUIV_BASE_oxb_top)) $(call equiv_netlist,oxb_top,$(LAST_STAGE_oxb_top)) \
     $(BUILD)/oxb_top/synth.v tools/equiv_top.yaml tools/equiv_top_layout.yaml
 	$(call equiv_rtl_run,$(EQUIV_DIR)/oxb_top,oxb_top,$(call equiv_netlist,oxb_top,$(EQUIV_BASE_oxb_top)),tools/equiv_top.yaml,--blackbox oxb_tile,0)
-	python3 tools/equiv_spares.py $(EQUIV_DIR)/oxb_top/report.json $(BUILD)/oxb_top/spares.txt --label oxb_top
+	$(call equiv_spares_run,$(EQUIV_DIR)/oxb_top,oxb_top,$(BUILD)/oxb_top/spares.txt,$(EQUIV_SPARES_USED_oxb_top))
 	$(if $(filter-out $(EQUIV_BASE_oxb_top),$(LAST_STAGE_oxb_top)),$(call equiv_layout_run,$(EQUIV_DIR)/oxb_top_layout,oxb_top,$(call equiv_netlist,oxb_top,$(EQUIV_BASE_oxb_top)),$(call equiv_netlist,oxb_top,$(LAST_STAGE_oxb_top)),tools/equiv_top_layout.yaml,$(EQUIV_DIR)/oxb_top/in/ref.v.boxes))
 
 # The tile's netlist with one AND2 made an OR2 must be found unequal (exit 1)
@@ -99,5 +115,92 @@ equiv-fault: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(BUILD)/oxb_
 	python3 scripts/netlist_fault.py gate $< $(EQUIV_DIR)/netlists/oxb_tile_fault.v
 	$(call equiv_rtl_run,$(EQUIV_DIR)/fault,oxb_tile,$(EQUIV_DIR)/netlists/oxb_tile_fault.v,tools/equiv_tile.yaml,,1)
 
+# Spare lists that must fail against the top's last RTL run: one spare flop left out, one spare
+# flop that the netlist lacks, and used spares that stand for a register the reference lacks or
+# for one that is paired already. Each must end in the summary's FAIL line.
+SPARES_FAULT_DIR := $(EQUIV_DIR)/spares_fault
+SPARES_FAULT_FIRST_FLOP = $$(awk '$$1 == "cell" && $$8 == "flop" { print $$3; exit }' $(BUILD)/oxb_top/spares.txt)
+
+define spares_fault
+	@if python3 tools/equiv_spares.py $(EQUIV_DIR)/oxb_top/report.json $(2) --label $(1) \
+	    --open $(EQUIV_DIR)/oxb_top/open.txt --reference $(EQUIV_DIR)/oxb_top/in/ref.v $(3) > $(SPARES_FAULT_DIR)/$(1).log; \
+	then echo "equiv-spares-fault: $(1) passed"; exit 1; fi; \
+	grep -q '^FAIL  spare registers $(1):' $(SPARES_FAULT_DIR)/$(1).log || { tail -5 $(SPARES_FAULT_DIR)/$(1).log; exit 1; }; \
+	echo "$(1): fails as it must"; grep '^FAIL    ' $(SPARES_FAULT_DIR)/$(1).log | cut -c1-150
+endef
+
+equiv-spares-fault: tools/equiv_spares.py
+	@test -f $(EQUIV_DIR)/oxb_top/open.txt -a -f $(BUILD)/oxb_top/spares.txt || \
+	    { echo "equiv-spares-fault: no spare list or eqcheck open output, run make equiv-top first"; exit 1; }
+	@mkdir -p $(SPARES_FAULT_DIR)
+	awk '$$1 == "cell" && $$8 == "flop" && !dropped { dropped = 1; next } { print }' $(BUILD)/oxb_top/spares.txt \
+	    > $(SPARES_FAULT_DIR)/flop_left_out.txt
+	awk '{ print } $$1 == "cell" && $$8 == "flop" && !added { added = 1; sub(/_[0-9]+$$/, "_9", $$3); print }' \
+	    $(BUILD)/oxb_top/spares.txt > $(SPARES_FAULT_DIR)/flop_absent.txt
+	echo "$(SPARES_FAULT_FIRST_FLOP) u_ring.commit_kept_q" > $(SPARES_FAULT_DIR)/used_absent.txt
+	echo "$(SPARES_FAULT_FIRST_FLOP) u_ring.spare_valid_q" > $(SPARES_FAULT_DIR)/used_paired.txt
+	$(call spares_fault,flop_left_out,$(SPARES_FAULT_DIR)/flop_left_out.txt,)
+	$(call spares_fault,flop_absent,$(SPARES_FAULT_DIR)/flop_absent.txt,)
+	$(call spares_fault,used_absent,$(BUILD)/oxb_top/spares.txt,--used $(SPARES_FAULT_DIR)/used_absent.txt)
+	$(call spares_fault,used_paired,$(BUILD)/oxb_top/spares.txt,--used $(SPARES_FAULT_DIR)/used_paired.txt)
+
 # part of what CI runs
 test: equiv
+
+# Release 1.4 ECO, in two steps. The placed 1.3 netlist gets the same patch as the routed one (the
+# patch script rerun on it, bound to the same spares), and its copy with the used spare register
+# and clock gate under their RTL names is proved against the patched RTL, with the patched
+# synthesis's register hints. The ECO's routed netlist is then proved against the patched placed
+# netlist register by register, spares paired by their own names.
+ECO_EQUIV_DIR := $(EQUIV_DIR)/oxb_top_eco
+ECO_EQUIV_PLACE := $(BUILD)/oxb_top_eco/place
+ECO_EQUIV_NETLIST := $(EQUIV_DIR)/netlists/oxb_top_eco.final.v
+
+$(ECO_EQUIV_PLACE)/6_place.v: $(BUILD)/oxb_top/6_place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call logged,ODB=$< NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl,$(@D)/6_place_netlist.log)
+$(ECO_EQUIV_PLACE)/patch.tcl: $(ECO_EQUIV_PLACE)/6_place.v $(BUILD)/oxb_top_eco/patch/used.txt scripts/eco_spares.py
+	$(call logged,python3 scripts/eco_spares.py $< $(BUILD)/oxb_top/spares.txt $(BUILD)/oxb_top/6_place.def $(@D) \
+	    --binding $(BUILD)/oxb_top_eco/patch/used.txt,$(@D)/patch.log)
+$(ECO_EQUIV_PLACE)/9_patch.odb: $(ECO_EQUIV_PLACE)/patch.tcl flow/oxb_top/eco.tcl
+	$(call logged,DESIGN=oxb_top BUILD=$(@D) START=$(BUILD)/oxb_top/6_place.odb PATCH=$< BLOCKS="$(BACKEND_TOP_BLOCKS)" \
+	    $(PNR_RUN) flow/oxb_top/eco.tcl,$(@D)/9_patch.log)
+$(EQUIV_DIR)/netlists/oxb_top_eco.place.v: $(ECO_EQUIV_PLACE)/9_patch.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call logged,ODB=$< NETLIST=$@ SCAN_PORTS=off $(PNR_RUN) scripts/write_netlist.tcl,$(basename $@).log)
+$(ECO_EQUIV_NETLIST): $(BUILD)/oxb_top_eco/final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call logged,ODB=$< NETLIST=$@ SCAN_PORTS=off $(PNR_RUN) scripts/write_netlist.tcl,$(basename $@).log)
+
+# $(1) folder, $(2) candidate netlist, $(3) passing exit code
+define eco_equiv_rtl_run
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	python3 scripts/rename_used.py $(2) $(BUILD)/oxb_top_eco/patch/used.txt $(BUILD)/oxb_top_eco/synth.v $(1)/in/net.v
+	cp -r $(BUILD)/oxb_top_eco/stages $(1)/in/stages
+	$(call logged,$(SYNTH) ref --top oxb_top $(addprefix --lib ,$(EQUIV_LIBS)) -D OXB_OC=$(OC) --blackbox oxb_tile \
+	    --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(call equiv_rtl,oxb_top_eco),$(1)/ref.log)
+	python3 tools/equiv_boxes.py $(1)/in/ref.v oxb_tile --hints $(1)/in/stages > $(1)/boxes.log
+	sed 's|@LIBERTY@|$(subst $(space),$(comma) ,$(EQUIV_LIBS))|' tools/equiv_top.yaml > $(1)/job.yaml
+	$(call equiv_check,$(1),oxb_top_eco $(notdir $(2)) against the patched RTL,$(3))
+endef
+
+.PHONY: eco-equiv eco-equiv-fault
+eco-equiv: $(EQUIV_DIR)/netlists/oxb_top_eco.place.v $(ECO_EQUIV_NETLIST) $(BUILD)/oxb_top_eco/synth.v \
+    tools/equiv_top.yaml tools/equiv_top_layout.yaml
+	$(call eco_equiv_rtl_run,$(ECO_EQUIV_DIR)/rtl,$(EQUIV_DIR)/netlists/oxb_top_eco.place.v,0)
+	@cd "$$(realpath -m $(ECO_EQUIV_DIR)/rtl)" || exit 1; \
+	sed 's/^budget_wall_s:.*/budget_wall_s: $(EQUIV_OPEN_BUDGET)/' job.yaml > open.yaml; \
+	$(EQUIV) open --config open.yaml open_result > open.txt 2>&1; echo "exit $$?" >> open.txt
+	python3 tools/equiv_spares.py $(ECO_EQUIV_DIR)/rtl/report.json $(BUILD)/oxb_top/spares.txt --label oxb_top_eco \
+	    --open $(ECO_EQUIV_DIR)/rtl/open.txt --reference $(ECO_EQUIV_DIR)/rtl/in/ref.v \
+	    --used $(BUILD)/oxb_top_eco/patch/used.txt --renamed $(ECO_EQUIV_DIR)/rtl/in/net.v > $(ECO_EQUIV_DIR)/spares.log; \
+	status=$$?; cat $(ECO_EQUIV_DIR)/spares.log; exit $$status
+	$(call equiv_layout_run,$(ECO_EQUIV_DIR)/layout,oxb_top_eco,$(EQUIV_DIR)/netlists/oxb_top_eco.place.v,$(ECO_EQUIV_NETLIST),tools/equiv_top_layout.yaml,$(ECO_EQUIV_DIR)/rtl/in/ref.v.boxes)
+
+# The patched placed netlist with the ECO's AND2 (the commit's new condition) made an OR2 must be
+# found unequal to the patched RTL (exit 1)
+eco-equiv-fault: $(EQUIV_DIR)/netlists/oxb_top_eco.place.v $(BUILD)/oxb_top_eco/synth.v
+	python3 scripts/netlist_fault.py gate $< $(EQUIV_DIR)/netlists/oxb_top_eco_fault.v \
+	    --prefix $$(awk '$$2 == "eco_commit_ready" { print $$1 }' $(BUILD)/oxb_top_eco/patch/used.txt)
+	$(call eco_equiv_rtl_run,$(ECO_EQUIV_DIR)/fault,$(EQUIV_DIR)/netlists/oxb_top_eco_fault.v,1)
