@@ -159,15 +159,21 @@ A first start goes as follows.
 #. Send the layer's writes over the ring, one packet each (header with
    ``op`` 0 and the node's ``hop``, address, data). For example,
    ``0x00 0x07 0x05`` writes 5 into ``skew`` of the first node on the ring.
-#. Send a commit packet (``0x40`` for the first node). The ring holds it
-   with ``ring_in_ready`` low until the core has left reset.
+#. Send a commit packet (``0x40`` for the first node). Release 1.3 and
+   earlier hold it with ``ring_in_ready`` low until the core has left reset.
+   From release 1.4 a node drops a commit that arrives before its ring has
+   seen the core ready, so the commit is confirmed in the last step.
 #. Offer the first descriptor with ``new_config`` set, and start the weight
    stream at step 0 of that window. ``wgt_ready`` stays low until that
    descriptor has been taken.
+#. From release 1.4, read one register of each node back (``0x80 0x03`` for
+   the first node). A reply header of ``0xC0`` confirms the commit. After
+   ``0xC1``, send the writes and the commit again and read once more.
 
 After a core reset alone, the shadow registers keep their values, so a
-fresh commit and a flagged descriptor restore the running layer. A ring
-reset alone clears the shadow registers but leaves the active
+fresh commit and a flagged descriptor restore the running layer. From
+release 1.4 that commit is confirmed by a read, as in the first start. A
+ring reset alone clears the shadow registers but leaves the active
 configuration, and is meant for the whole ring at once. The interface
 specification lists each port's behaviour under each reset.
 
@@ -180,9 +186,12 @@ bits 5:0), then for a write an address byte and a data byte. A packet with
 a packet with ``hop`` 0. Writes land in the shadow registers, which the core
 does not read. A commit packet (``op`` 1, header alone) asks the core to copy
 the whole shadow in one core cycle. The ring holds a commit back with
-``ring_in_ready`` low until the core is ready and no earlier commit is
-unacknowledged, and it holds back every later write until the core has
-acknowledged the copy, so a layer's writes can follow its commit at once.
+``ring_in_ready`` low while an earlier commit is unacknowledged, and it holds
+back every later write until the core has acknowledged the copy, so a
+layer's writes can follow its commit at once. Release 1.3 and earlier also
+hold a commit until the core is ready. From release 1.4 a commit sent to a
+node whose core is not ready is dropped, and the next read of that node
+shows it (see below).
 
 The copy itself happens when the layer's first descriptor, the one with
 ``new_config`` set, reaches the head of the descriptor queue and no window
@@ -191,15 +200,15 @@ every window before it on the old one. The register map and packet format
 are in the interface specification (Configuration ring, Configuration
 registers, Configuration commit).
 
-Reading the configuration back (release 1.2)
-============================================
+Reading the configuration back
+==============================
 
 From release 1.2 the sequencer can read each cluster's active configuration
 back over the ring, for example after every commit to compare it with what
 it wrote. A read is two bytes, a header with ``op`` 2 and the node's ``hop``
 and a register address. The node with ``hop`` 0 answers in the read's place
-with ``0xC0`` and the register's value as the core uses it, and every node
-passes that reply on unchanged, so it arrives at the end of the ring.
+with a reply header and the register's value as the core uses it, and every
+node passes that reply on unchanged, so it arrives at the end of the ring.
 Unlisted bits and addresses outside the map read 0.
 
 #. Write the layer's registers and send the commit, as above.
@@ -207,22 +216,52 @@ Unlisted bits and addresses outside the map read 0.
 #. Send one read per register, for example ``0x80 0x03`` for the kernel
    register of the first node.
 #. Take the replies at the end of the ring and compare them. With a 3 x 3
-   kernel active, ``0x80 0x03`` returns ``0xC0 0x12``.
+   kernel active, ``0x80 0x03`` returns ``0xC0 0x12``. From release 1.4 a
+   header of ``0xC1`` means that the layer must be written and committed
+   again.
 
-A read for a node waits at that node's head, like a commit, while a commit
-is unacknowledged and while the core is in reset or not yet aligned after a
-reset. It therefore returns the configuration after the copy, and it stops
-the ring meanwhile, every byte behind it included. A read sent before the
-flagged descriptor holds the ring until that descriptor arrives, and a read
-for a node whose core is held in reset holds it until that reset ends, so
-the sequencer reads only nodes whose core runs. A reply whose data byte is
-taken while a core reset is on its way in (from ``rst_n`` falling until 8
-``ring_clk`` cycles after it rises) can carry any value and is read again
-after the reset.
+Releases 1.2 and 1.3 always answer with the header ``0xC0``. From release
+1.4 the header's low bit says whether the node's last commit still stands.
+``0xC0`` means that a commit has been taken since the ring last saw the core
+not ready, and for a read sent after a commit, that this commit has been
+copied. ``0xC1`` means that no commit has been taken since then. The node
+may have lost its configuration to a core or ring reset, a commit may have
+been dropped, or none was ever sent. The sequencer then writes the layer's
+registers and commits again. After a core reset alone the shadow registers
+would still hold the layer, but the header cannot tell that case from a
+ring reset, which clears them.
+
+In every release with reads, a read waits at its node's head while a commit
+for that node is unacknowledged. It therefore returns the configuration
+after the copy, and it stops the ring meanwhile, every byte behind it
+included. A read sent before the flagged descriptor holds the ring until
+that descriptor arrives. A reply whose data byte is taken while a core reset
+is on its way in (from ``rst_n`` falling until 8 ``ring_clk`` cycles after
+it rises) can carry any value and is read again after the reset.
+
+Release 1.3 and earlier also hold a read, like a commit, while the core is
+in reset or not yet aligned after a reset. A read for a node whose core is
+held in reset then holds the ring until that reset ends, so with these
+releases the sequencer reads only nodes whose core runs.
+
+From release 1.4 nothing waits for the core. The sequencer may read any node
+at any time, and a node whose core is not ready answers at once with
+``0xC1``. A commit sent to such a node is dropped, and the next read of the
+node shows it with ``0xC1``. A read is therefore no longer a way to wait for
+a core reset to end. After resetting a core, the sequencer commits, reads
+back, and repeats the writes and the commit until the header is ``0xC0``.
 
 Every node on a ring that carries reads must be of release 1.2 or later,
 because a release 1.1 node takes a reply's second byte as a header. Ops 2
 and 3 are no longer fillers.
+
+A ring may mix release 1.3 and 1.4 nodes, and each node answers by its own
+release. A 1.3 node still stops the ring for a core that is not ready, with
+every packet behind it, including those for 1.4 nodes. It always answers
+``0xC0``, so its header says nothing about a lost configuration, and the
+sequencer keeps the release 1.3 rules for such a node. A 1.4 node never
+stops the ring for its core, and a 1.3 node passes its ``0xC1`` replies on
+unchanged. Release 1.2 nodes behave as release 1.3 nodes here.
 
 Release 1.2 was made as an ECO on the routed top of release 1.1. The ports,
 pins, outline and supply mesh are those of 1.1, and the hand-off views of
@@ -248,6 +287,14 @@ clock pin        ring_clk 120         insertion 106.5,  insertion 59.4,
 The ECO's hand-off SDC files carry these arrivals. Its power on the workload
 is 113.76 mW for the block, as in release 1.1 (the top's own cells take
 0.0016 mW more), and its static drop is 1.12%.
+
+Release 1.4 is a metal-only ECO on the routed top of release 1.3, made with
+release 1.3's spare cells. No cell is added, removed, moved or resized, and
+the ports, pins, outline and supply mesh are those of release 1.3. The
+commit record behind the reply header's low bit is a spare flop on
+``ring_clk``, which already sits on chain 8, so no chain changes length.
+The hand-off views of the release 1.4 top are in
+``build/handoff/oxb_top_eco``.
 
 Routing layers and the power grid
 =================================

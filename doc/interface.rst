@@ -463,45 +463,96 @@ the block holds back also holds back every byte behind it, whichever node
 it is for. Packets for other nodes are never held back on their own
 account.
 
+The core is not ready while it is in reset, while it sees the ring in reset,
+and until it has aligned its side of the commit handshake after either
+reset. The ring learns whether the core is ready through a two-stage
+synchronizer, so its view lags the core by up to three ``ring_clk`` cycles.
+
+From release 1.4 the block holds back a packet for itself only while a
+commit is unacknowledged (see `Configuration commit`_), never because of the
+core's state. Release 1.3 and earlier also hold back a commit or read for
+this block while the core is not ready, and so stop the whole ring until the
+core is ready again.
+
 Release 1.1 had no read. It consumed ops 2 and 3 at ``hop`` = 0 as one-byte
 packets without effect, and passed them on as one byte otherwise. A release
 1.1 node therefore takes a read's address byte or a reply's data byte as a
 header, so reads may be sent only on a ring whose nodes all handle ops 2
 and 3 as described here. Ops 2 and 3 are not fillers.
 
+Nodes of releases 1.2, 1.3 and 1.4 may share one ring, and each node
+follows the rules of its own release. A release 1.2 or 1.3 node passes every
+op 3 packet on unchanged, so ``0xC1`` crosses it like ``0xC0``.
+
 Configuration read-back
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A read asks this block for one register of its active configuration, the
 copy that the core uses (see `Configuration commit`_). The block answers
-with a reply of two bytes, ``0xC0`` (op 3, ``hop`` 0) and the register's
-value. Bits that the register map does not list read 0, and an address
-outside the map reads ``0x00``. The reply header leaves when the read's
+with a reply of two bytes, a reply header (op 3, ``hop`` 0) and the
+register's value. Bits that the register map does not list read 0, and an
+address outside the map reads ``0x00``. The reply header leaves when the read's
 header goes on, and the data byte leaves in place of the address byte, so
 a read takes exactly the ring slots of its reply. The data byte holds the
 active register as it is in the ring cycle in which the address byte is
-taken.
+taken. A core reset clears the active registers to their defaults, with
+the undefined window given under `Resets`_.
+
+From release 1.4 the reply header's low bit tells whether the node's last
+commit still stands. The bit is set while the ring sees the core not ready,
+which includes every ring reset, and it is cleared when the ring takes a
+commit for this block with the core ready. Its value is the one in the ring
+cycle in which the reply header goes on. Release 1.3 and earlier always
+send ``0xC0``.
+
+============ ==========================================================
+Reply header Meaning
+============ ==========================================================
+``0xC0``     A commit has been taken with the core ready since the ring
+             last saw the core not ready, so the last commit taken still
+             stands.
+``0xC1``     No commit has been taken since the ring last saw the core
+             not ready. The node has lost its committed configuration,
+             or never had one, and must be written and committed again.
+============ ==========================================================
+
+The bit is one ``ring_clk`` register without a reset of its own. It is
+loaded in every cycle in which the ring sees the core not ready, and a ring
+reset sets the ring's view of the core to not ready, so the register has a
+known value from the first cycle after every ring reset.
 
 For example, the bytes ``0x81 0x03`` read the kernel register of the next
 node downstream, and this block sends ``0x80 0x03`` on. With a 3 x 3 kernel
-active in this block, ``0x80 0x03`` comes back as ``0xC0 0x12``, and
-``0x80 0x0c`` as ``0xC0 0x00``.
+committed and active in this block, ``0x80 0x03`` comes back as
+``0xC0 0x12``, and ``0x80 0x0c`` as ``0xC0 0x00``. After both resets have
+ended and before any commit, ``0x80 0x03`` comes back as ``0xC1 0x00``.
 
-A read for this block waits at the head of the ring like a commit packet.
-The ring takes its header and then holds it back, with ``ring_in_ready``
-low, while a commit is unacknowledged, while the core is in reset and until
-the core has aligned its side of the handshake after a reset. A held read
-sends nothing. The hold conditions are tested while the header waits at the
-head, and once the header goes on, with its reply header, the read is never
-held again. Its address byte is then taken like the body of any other
-packet. The hold ends when ``ring_in_ready`` rises again.
+A read for this block waits at the head of the ring only behind an
+unacknowledged commit. The ring takes its header and then holds it back,
+with ``ring_in_ready`` low, until the acknowledge has reached the ring or
+the ring has seen the core not ready. A held read sends nothing. The hold
+condition is tested while the header waits at the head, and once the header
+goes on, with its reply header, the read is never held again. Its address
+byte is then taken like the body of any other packet. The hold ends when
+``ring_in_ready`` rises again.
+
+From release 1.4 a read that finds the core not ready is answered at once,
+in its place, with ``0xC1``, and a read held behind a commit that a core
+reset cuts off is answered the same way. Release 1.3 and earlier also hold
+a read while the core is not ready, and answer it with ``0xC0`` once the
+core is ready again.
 
 A read sent behind a commit packet therefore returns the configuration
 after the copy, and holds the ring until the copy, which waits for the
-flagged descriptor. A sequencer that reads back after every commit sends the
-flagged descriptor first or together with the commit. A read for a block
-whose core is held in reset stops the ring until that reset ends, so the
-sequencer never reads a node whose core may be held in reset.
+flagged descriptor. If the commit was dropped (see `Configuration commit`_),
+the read returns ``0xC1`` instead. A sequencer that reads back after every
+commit sends the flagged descriptor first or together with the commit.
+
+In release 1.3 and earlier a read for a block whose core is held in reset
+stops the ring until that reset ends, so the sequencer never reads a node
+whose core may be held in reset. From release 1.4 any node can be read at
+any time. Such a read no longer shows when a core reset has ended, because
+it is answered during the reset as well.
 
 Configuration registers
 -----------------------
@@ -535,9 +586,10 @@ Configuration commit
 To start a new layer, the sequencer writes the shadow registers it needs,
 in any order, sends a commit packet and marks the new layer's first
 descriptor with ``new_config``. The commit packet and the flagged descriptor
-may come in either order. From the commit packet on, the commit is pending.
-The flagged descriptor waits at the head of the descriptor queue until a
-commit is pending and every earlier window has passed the request stage.
+may come in either order. From the commit packet on, the commit is pending,
+unless the ring drops it as described below. The flagged descriptor waits
+at the head of the descriptor queue until a commit is pending and every
+earlier window has passed the request stage.
 The core then copies all shadow registers into the active configuration in
 one cycle and acknowledges. The flagged window and every later one use the
 new configuration, and every earlier window uses the old one.
@@ -546,9 +598,37 @@ While a commit is pending, the ring takes the header of the next write,
 commit or read packet for this block and then holds it back, with
 ``ring_in_ready`` low, until the acknowledge has reached the ring. So a
 pending copy never sees a shadow register change, and a read never sees the
-copy half done. The held packet then takes effect as usual. The ring also
-holds back a commit or read packet while the core is in reset or has not
-yet aligned its side of the handshake after a reset.
+copy half done. The held packet then takes effect as usual.
+
+From release 1.4 a commit never waits for the core. A commit whose header
+the ring takes while it sees the core not ready is consumed without effect,
+and no request reaches the core. The next reply header of this block shows
+it with ``0xC1`` (see `Configuration read-back`_). Release 1.3 and earlier
+hold such a commit back, with ``ring_in_ready`` low, until the core is
+ready, and with it every byte behind it.
+
+Because the ring's view lags the core, a commit can be lost around either
+edge of the core's ready, and each case shows as ``0xC1`` in the next
+reply:
+
+* A commit taken while the ring sees the core in reset, or realigning after
+  a reset of either domain, is dropped.
+* A commit taken in the ring cycles between the core becoming ready and the
+  ring seeing it is dropped as well. After a core reset these cycles end at
+  most 8 ``ring_clk`` cycles after ``rst_n`` rises, and after a ring reset
+  they can fall in the first cycles in which ``ring_in_ready`` is high again.
+* A commit taken after ``rst_n`` falls but before the ring has seen the
+  reset goes out as a request, and the core reset discards it like any
+  pending commit (see `Resets`_). The ring sets the header bit once it sees
+  the core not ready.
+
+A commit taken while the ring sees the core ready is carried out, unless a
+core reset arrives before the copy. So a read sent behind a commit returns
+``0xC0`` when that commit has been copied and ``0xC1`` when it was lost.
+The header has the same lag at the start of a core reset. A read whose
+header goes on after ``rst_n`` falls but before the ring has seen the reset
+can still return ``0xC0``, and its data byte then lies in the undefined
+window of `Resets`_.
 
 A commit stays pending for as long as no flagged descriptor reaches the
 head of the queue. Descriptors without the flag keep running on the old
@@ -652,18 +732,26 @@ Requests that meet
        every earlier window has passed the request stage.
    * - A write or commit for this block while a commit is pending
      - Held back with ``ring_in_ready`` low until the acknowledge, then
-       carried out. It is never part of the pending copy.
+       carried out. It is never part of the pending copy. A core reset that
+       arrives meanwhile releases it (see `Resets`_).
    * - Two writes to one register before a commit
      - The later one wins.
    * - A write and a commit in the same packet stream
      - Carried out in ring order.
    * - A read for this block behind a commit for this block
      - Held back until the acknowledge, so it returns the configuration
-       after the copy.
-   * - A read for this block while the core is in reset
-     - Held back until the core has left reset and aligned its side of the
-       handshake, then answered with the defaults unless a commit ahead of
+       after the copy. From release 1.4 a core reset that arrives meanwhile
+       releases it, and it is answered with ``0xC1``.
+   * - A read for this block while the core is not ready
+     - From release 1.4, answered at once with ``0xC1`` and the active
+       register as the core holds it. Release 1.3 and earlier hold it back
+       until the core has left reset and aligned its side of the handshake,
+       then answer it with ``0xC0`` and the defaults unless a commit ahead of
        it was taken first.
+   * - A commit for this block while the core is not ready, or before the
+       ring has seen it ready
+     - From release 1.4, dropped, and the next reply header is ``0xC1``.
+       Release 1.3 and earlier hold it back until the core is ready.
    * - A reply from upstream
      - Passed on unchanged at any ``hop``, in ring order with everything
        else.
@@ -712,22 +800,32 @@ A core reset alone does the following.
   step 0 of that window.
 
 Since the shadow registers survive, a commit packet sent after ``rst_n`` has
-risen restores the layer that was running. The ring holds that packet until
-the core is ready. A commit packet that reaches the ring while ``rst_n`` is
-asserted may be discarded or held, so the sequencer sends it after the
-reset.
+risen restores the layer that was running. From release 1.4 the ring drops
+that packet if it arrives before the ring has seen the core ready, and the
+next reply header shows it with ``0xC1`` (see `Configuration commit`_). Release
+1.3 and earlier hold the packet until the core is ready, and a commit packet
+that reaches the ring while ``rst_n`` is asserted may be discarded or held,
+so the sequencer sends it after the reset.
 
 A core reset ends a pending commit without a copy. Once the ring has seen
-the core in reset, a write held behind that commit goes on. Commits and
-reads wait until the core has left reset and aligned its side of the
-handshake, which the ring takes as the acknowledge.
+the core in reset, a packet held behind that commit goes on. A write takes
+effect as usual. From release 1.4 a commit is then dropped and a read is
+answered with ``0xC1``. Release 1.3 and earlier let only the write go on
+and hold commits and reads until the core has left reset and aligned its
+side of the handshake, which the ring takes as the acknowledge.
 
 A core reset and a read meet as follows.
 
-* A held read, and a read offered while the core is in reset or in the
-  first cycle after ``rst_n`` rises, waits until the core is ready again.
-  It then returns the defaults (``0x00`` at every address), since no
-  commit packet taken after the reset has been copied yet.
+* From release 1.4 a read whose header the ring takes while it sees the
+  core not ready is answered at once with ``0xC1``. Its data byte is the
+  active register as the core holds it, which is the default (``0x00``)
+  while the core is in reset, but the whole time the ring sees the core not
+  ready after a core reset lies inside the undefined window of the next
+  point. In release 1.3 and earlier a held read, and a read offered while
+  the core is in reset or in the first cycle after ``rst_n`` rises, waits
+  until the core is ready again. It then returns ``0xC0`` and the defaults
+  (``0x00`` at every address), since no commit packet taken after the reset
+  has been copied yet.
 * A read that has gone on is always answered with both reply bytes. Its
   data byte is undefined when its address byte is taken in the window from
   the assertion of ``rst_n`` until the ring has seen the core ready again,
@@ -754,13 +852,23 @@ A ring reset alone does the following.
 * A read that was partly taken is dropped with its reply. If the reply's
   header has left, its data byte never follows, and an untaken byte on
   ``ring_out`` is withdrawn. A reply passing through is cut the same way.
-* A read offered in the first cycle after the ring reset ends is taken and
-  held until the ring has seen the core ready again, and then returns the
-  active configuration, which the ring reset left unchanged.
+* A ring reset also makes the ring see the core not ready until the core
+  has realigned with it. From release 1.4 a read offered in the first cycle
+  after the ring reset ends is answered at once with ``0xC1`` and the
+  active configuration, which the ring reset left unchanged. Every reply
+  header stays ``0xC1`` until a commit is taken with the core ready,
+  although the active configuration still stands, because the shadow
+  registers were cleared and must be written again before the next commit.
+  A commit taken in the first cycles after the reset can be dropped (see
+  `Configuration commit`_). In release 1.3 and earlier such a read is held
+  until the ring has seen the core ready again, and then returns ``0xC0``
+  and the active configuration.
 
 When both resets are asserted, both domains return to their reset state.
 After both have ended, the sequencer writes the shadow registers, sends a
-commit and starts with a flagged descriptor.
+commit and starts with a flagged descriptor. From release 1.4 it then reads
+a register back and repeats the writes and the commit while the reply
+header is ``0xC1``.
 
 ================= ============================== ============================== ================================
 Port              Core reset alone               Ring reset alone               First cycles after the reset
@@ -777,14 +885,20 @@ Port              Core reset alone               Ring reset alone               
 ``psum_*``        ``psum_valid`` falls, the      no effect                      ``psum_valid`` low until the
                   open window is cut                                            next window is ready, which
                                                                                 starts with ``psum_first``.
-``ring_in_*``     writes and passing packets     ``ring_in_ready`` falls, a     After a ring reset the first
-                  flow, commits and reads for    partly taken packet is         byte taken is a header. After
-                  this block are held, and so    dropped                        a core reset alone the ring
-                  is every byte behind them                                     goes on where it was.
-``ring_out_*``    a held read's reply waits,     ``ring_out_valid`` falls, a    ``ring_out_valid`` low until a
-                  one data byte can be           passing packet or reply is     packet for another node, a
-                  undefined (see above)          cut                            reply or a read for this block
-                                                                                arrives.
+``ring_in_*``     every packet flows, and from   ``ring_in_ready`` falls, a     After a ring reset the first
+                  release 1.4 a commit for this  partly taken packet is dropped byte taken is a header. After a
+                  block is dropped. Release 1.3                                 core reset alone the ring goes
+                  and earlier hold commits and                                  on where it was. From release
+                  reads for this block, and                                     1.4 a commit taken before the
+                  every byte behind them.                                       ring sees the core ready is
+                                                                                dropped.
+``ring_out_*``    from release 1.4 a read for    ``ring_out_valid`` falls, a    ``ring_out_valid`` low until a
+                  this block is answered at once passing packet or reply is cut packet for another node, a reply
+                  with ``0xC1``. In release 1.3                                 or a read for this block
+                  and earlier a held read's                                     arrives. From release 1.4 reply
+                  reply waits. One data byte can                                headers are ``0xC1`` until a
+                  be undefined (see above).                                     commit is taken with the core
+                                                                                ready.
 ================= ============================== ============================== ================================
 
 Rate and latency
