@@ -210,3 +210,4 @@ test: start-check route-tile route-top spares-check spares-check-fault signoff-f
 
 # Earlier releases, built from their own commits
 include scripts/start.mk
+-include eco/eco.mk

@@ -478,6 +478,29 @@ class SpareList:
             raise ValueError
 
 
+# Spares taken by a metal-only ECO: spare, then the instance or net it stands for
+def read_used(path):
+    used = {}
+    with open_text(path) as f:
+        for number, line in enumerate(f, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 2:
+                raise Stop(f"'{path}' line {number} is not understood: {line.strip()[:100]}")
+            name = unescape(words[0])
+            if name in used:
+                raise Stop(f"'{path}' lists {name} more than once")
+            used[name] = " ".join(words[1:])
+    if not used:
+        raise Stop(f"'{path}' lists no used spares")
+    return used
+
+
+def label(name, used, which):
+    return f"{name} ({which})" if used else name
+
+
 # Items
 
 def check_list(report, spares, macros, units):
@@ -547,7 +570,22 @@ def check_present(report, spares, layout):
     return {s.name for s in spares.cells if s.name in layout.components}
 
 
-def check_unmoved(report, spares, layout, present):
+def check_used(report, spares, used):
+    listed = {s.name: s for s in spares.cells}
+    faults = []
+    for name in used:
+        spare = listed.get(name)
+        if spare is None:
+            faults.append(f"{name}: not in the spare list")
+        elif spare.role not in ("logic", "flop", "gate"):
+            faults.append(f"{name}: role {spare.role} cannot stand for design logic")
+    report.item("used", not faults, f"{len(used)} of {len(spares.cells)}",
+                "listed spares, roles logic, flop or gate", faults)
+    report.detail([f"{name:<20} {listed[name].master:<22} {listed[name].module:<10} {used[name]}"
+                   for name in used if name in listed], shown=len(used))
+
+
+def check_unmoved(report, spares, layout, present, start=None):
     faults = []
     for spare in spares.cells:
         if spare.name not in present:
@@ -558,9 +596,14 @@ def check_unmoved(report, spares, layout, present):
         if (cell.x, cell.y, cell.orient) != listed or cell.status != "FIXED":
             faults.append(f"{spare.name}: {cell.status} ( {cell.x} {cell.y} ) {cell.orient}, "
                           f"listed FIXED ( {spare.x} {spare.y} ) {spare.orient}")
+            continue
+        before = start.components.get(spare.name) if start else None
+        if start and (before is None or (before.x, before.y, before.orient, before.status) !=
+                      (cell.x, cell.y, cell.orient, cell.status)):
+            faults.append(f"{spare.name}: not at its place in the start DEF {start.path}")
     count = len(spares.cells)
-    report.item("unmoved", not faults, f"{count - len(faults)} of {count}",
-                "FIXED at the listed origin", faults)
+    limit = "FIXED at the listed origin" + (", as in the start DEF" if start else "")
+    report.item("unmoved", not faults, f"{count - len(faults)} of {count}", limit, faults)
 
 
 def tie_cells(layout, cells, present):
@@ -589,14 +632,15 @@ def tied_to(layout, inst, pin, ties, value=None):
     return ""
 
 
-def check_tied(report, spares, layout, present, by_module):
+def check_tied(report, spares, layout, present, by_module, used=()):
     pins = 0
     faults = []
+    released = []
     spare_names = {s.name: s for s in spares.cells}
     for module, cells in by_module.items():
         ties = tie_cells(layout, cells, present)
         for spare in cells:
-            if spare.name not in present:
+            if spare.name not in present or spare.name in used:
                 continue
             macro = layout.macro(spare.name)
             if spare.role == "tie":
@@ -646,10 +690,17 @@ def check_tied(report, spares, layout, present, by_module):
                 pins += 1
                 gates = {s.name for s in cells if s.role == "gate"}
                 loads = layout.loads(layout.pin_net.get((spare.name, macro.outputs[0])))
-                if not loads or any(load[0] not in gates or load[1] != "ENA" for load in loads):
+                # The patch moves a used gate's enable onto its own logic and leaves this inverter
+                # without a load.
+                taken = sorted(gates & set(used))
+                if taken and not loads:
+                    released.append((spare.name, f"drives nothing, its module's gate {taken[0]} is used"))
+                elif not loads or any(load[0] not in gates or load[1] != "ENA" for load in loads):
                     faults.append(f"{spare.name}: drives more than its module's gate enable")
-    report.item("tied", not faults and pins > 0, f"{pins - len(faults)} of {pins} pins",
-                "inputs on own ties, outputs free", faults)
+    report.item(label("tied", used, "unused spares"), not faults and pins > 0,
+                f"{pins - len(faults)} of {pins} pins", "inputs on own ties, outputs free", faults)
+    for name, remark in released:
+        report.note("released enable", name, remark)
 
 
 def scan_enabled(layout, inst):
@@ -686,9 +737,10 @@ def is_chain_sink(layout, sink):
     return bool(SCAN_FLOP.match(macro.name)) and pin == "SI"
 
 
-def check_stitched(report, spares, layout, present):
+def check_stitched(report, spares, layout, present, used=()):
     pins = 0
     faults = []
+    unused = {s.name for s in spares.cells if s.name not in used}
     for spare in spares.cells:
         if spare.name not in present or spare.role not in ("gate", "flop"):
             continue
@@ -704,8 +756,16 @@ def check_stitched(report, spares, layout, present):
             faults.append(f"{spare.name}/SI: {why}")
         elif source == (spare.name, "QN") or not is_chain_source(layout, source):
             faults.append(f"{spare.name}/SI: driven by {pin_name(source)}")
-        # A spare's QN must reach scan inputs only, so that no functional logic hangs on a spare.
         sinks = layout.sinks(spare.name, "QN")
+        if spare.name in used:
+            chain = [s for s in sinks if is_chain_sink(layout, s) and s != (spare.name, "SI")]
+            strays = [s for s in sinks if s not in chain and s[0] in unused]
+            if not chain:
+                faults.append(f"{spare.name}/QN: reaches no scan input")
+            elif strays:
+                faults.append(f"{spare.name}/QN: reaches the unused spare pin {pin_name(strays[0])}")
+            continue
+        # A spare's QN must reach scan inputs only, so that no functional logic hangs on a spare.
         own_gates = {s.name for s in spares.cells if s.module == spare.module and s.role == "gate"}
         others = [s for s in sinks if not (is_chain_sink(layout, s) or (s[0] in own_gates and s[1] == "ENA"))
                   or s == (spare.name, "SI")]
@@ -757,44 +817,127 @@ def check_clocked(report, spares, layout, present, by_module):
                 "own clock port, own gate", faults)
 
 
-def check_count(report, spares, layout, args):
+def check_connected(report, spares, layout, present, used, start=None):
+    spare_names = {s.name: s for s in spares.cells}
+    pins = 0
+    faults = []
+    constants = []
+    for spare in spares.cells:
+        if spare.name not in used or spare.name not in present:
+            continue
+        macro = layout.macro(spare.name)
+        inputs = {"logic": macro.inputs, "flop": ["D"], "gate": ["ENA"]}[spare.role]
+
+        # Inputs from design nets
+        design = 0
+        for pin in inputs:
+            pins += 1
+            net = layout.pin_net.get((spare.name, pin))
+            drivers = layout.drivers(net) if net is not None else []
+            if net is None or len(drivers) != 1:
+                faults.append(f"{spare.name}/{pin}: " + ("unconnected" if net is None else
+                              f"net {net} has {len(drivers)} drivers"))
+                continue
+            driver = drivers[0]
+            owner = spare_names.get(driver[0])
+            value = None if driver[0] == PORT else layout.macro(driver[0]).tie_value
+            if value is not None:
+                if owner is None or owner.role != "tie" or owner.module != spare.module:
+                    faults.append(f"{spare.name}/{pin}: on tie {driver[0]}, not one of module {spare.module}")
+                elif start is not None and start.pin_net.get((spare.name, pin)) == net:
+                    faults.append(f"{spare.name}/{pin}: still on {net} as inserted")
+                else:
+                    constants.append(f"{spare.name}/{pin} {'high' if value else 'low'} from {driver[0]}")
+                continue
+            if owner is not None and owner.name not in used:
+                faults.append(f"{spare.name}/{pin}: driven by the unused spare {pin_name(driver)}")
+                continue
+            design += 1
+        if inputs and design == 0:
+            faults.append(f"{spare.name}: no input on a design net, the cell is still tied off")
+
+        # Output loads
+        pins += 1
+        if spare.role == "logic":
+            output = macro.outputs[0]
+            net = layout.pin_net.get((spare.name, output))
+            loads = layout.loads(net) if net is not None else []
+            strays = [load for load in loads if load[0] in spare_names and load[0] not in used]
+            if not loads:
+                faults.append(f"{spare.name}/{output}: drives nothing")
+            elif strays:
+                faults.append(f"{spare.name}/{output}: drives the unused spare pin {pin_name(strays[0])}")
+        elif spare.role == "flop":
+            loads = [s for s in layout.sinks(spare.name, "QN") if not is_chain_sink(layout, s)]
+            if not loads:
+                faults.append(f"{spare.name}/QN: reaches only scan inputs")
+            source, _, _ = layout.source(spare.name, "CLK")
+            if source is not None and source[0] not in used:
+                faults.append(f"{spare.name}/CLK: its gate {source[0]} is not used, so its enable stays off")
+        else:
+            clocked = [s for s in layout.sinks(spare.name, "GCLK") if s[0] in used]
+            if not clocked:
+                faults.append(f"{spare.name}/GCLK: clocks no used flop")
+
+    report.item(label("connected", used, "used spares"), not faults and pins > 0,
+                f"{pins - len(faults)} of {pins} pins",
+                "design nets in, outputs loaded, own ties only as patched", faults)
+    for line in constants:
+        report.note("constant input", line, "own module's tie" +
+                    (", changed from the start DEF" if start is not None else ""))
+
+
+def check_count(report, spares, layout, args, used=()):
     standard = sum(1 for cell in layout.components.values() if layout.macros[cell.master].is_standard)
-    count = len(spares.cells)
+    count = len(spares.cells) - len(used)
     share = 100.0 * count / standard if standard else 0.0
-    report.note("spare cells", str(count), f"of {standard} standard cells")
+    if used:
+        report.note("spare cells", str(len(spares.cells)),
+                    f"of {standard} standard cells, {len(used)} used, {count} unused")
+    else:
+        report.note("spare cells", str(count), f"of {standard} standard cells")
     figure = f"{share:.2f} %"
     if args.share_min is None and args.share_max is None:
-        report.note("share", figure, "no limit given")
+        report.note(label("share", used, "unused spares"), figure, "no limit given")
     else:
         low = args.share_min if args.share_min is not None else 0.0
         high = args.share_max if args.share_max is not None else 100.0
         limit = f"{low:g} to {high:g} %"
-        report.item("share", standard > 0 and low <= share <= high, figure, limit)
+        report.item(label("share", used, "unused spares"), standard > 0 and low <= share <= high,
+                    figure, limit)
     masters = collections.Counter(spare.master for spare in spares.cells)
+    taken = collections.Counter(spare.master for spare in spares.cells if spare.name in used)
     report.note("cells by master", f"{len(masters)} masters")
-    report.detail([f"{master:<28} {masters[master]}" for master in sorted(masters)], shown=len(masters))
+    report.detail([f"{master:<28} {masters[master]}" + (f", {taken[master]} used" if taken[master] else "")
+                   for master in sorted(masters)], shown=len(masters))
 
     by_clock = collections.defaultdict(collections.Counter)
     for spare in spares.cells:
         if spare.role in ("gate", "flop"):
             by_clock[spare.clock][spare.role] += 1
+            if spare.name in used:
+                by_clock[spare.clock]["used " + spare.role] += 1
     if by_clock:
         for clock in sorted(by_clock):
-            report.note(f"clocked spares on {clock}",
-                        f"{by_clock[clock]['gate']} gates, {by_clock[clock]['flop']} flops")
+            counts = by_clock[clock]
+            taken = ""
+            if counts["used gate"] or counts["used flop"]:
+                taken = (f"used: {counts['used gate']} of the gates, "
+                         f"{counts['used flop']} of the flops")
+            report.note(f"clocked spares on {clock}", f"{counts['gate']} gates, {counts['flop']} flops", taken)
     else:
         report.note("clocked spares", "none")
 
 
-def complete_modules(report, spares, layout, present, by_module, args):
+def complete_modules(report, spares, layout, present, by_module, args, used=()):
     complete = {}
     short = []
     for module, cells in by_module.items():
-        held = collections.Counter(s.master for s in cells if s.name in present
+        held = collections.Counter(s.master for s in cells if s.name in present and s.name not in used
                                    and layout.components[s.name].master == s.master)
         missing = spares.mix - held
         if missing:
-            if spares.modules[module][0] == "logic":
+            if spares.modules[module][0] == "logic" or any(s.name in used for s in cells):
                 short.append(f"{module}: lacks " + " ".join(f"{m} x{n}" for m, n in sorted(missing.items())))
             continue
         boxes = [layout.box(s.name) for s in cells
@@ -805,18 +948,20 @@ def complete_modules(report, spares, layout, present, by_module, args):
                             max(b[2] for b in boxes), max(b[3] for b in boxes))
     kinds = collections.Counter(kind for kind, box in spares.modules.values())
     spread = ", ".join(f"{kinds[k]} {k}" for k in sorted(kinds))
+    name = label("modules", used, "unused spares")
     if args.min_modules is None:
-        report.note("modules", f"{len(complete)} of {len(spares.modules)} complete", spread)
+        report.note(name, f"{len(complete)} of {len(spares.modules)} complete", spread)
         if short:
             report.detail(short)
     else:
-        report.item("modules", len(complete) >= args.min_modules,
+        report.item(name, len(complete) >= args.min_modules,
                     f"{len(complete)} of {len(spares.modules)} complete", f"at least {args.min_modules}",
                     short)
     return complete
 
 
-def check_coverage(report, spares, layout, complete, args):
+def check_coverage(report, spares, layout, complete, args, used=()):
+    item = label("coverage", used, "unused spares")
     spare_names = {s.name for s in spares.cells}
     units = layout.units
     names, xs, ys = [], [], []
@@ -836,9 +981,9 @@ def check_coverage(report, spares, layout, complete, args):
         why = (f"{len(unplaced)} cells unplaced" if unplaced else
                "no complete module" if not complete else "no standard cells")
         if args.coverage_max is None:
-            report.note("coverage", "not measured", why)
+            report.note(item, "not measured", why)
         else:
-            report.item("coverage", False, "not measured", limit, [why] + unplaced[:SHOWN])
+            report.item(item, False, "not measured", limit, [why] + unplaced[:SHOWN])
         return
 
     best = [float("inf")] * len(names)
@@ -854,9 +999,9 @@ def check_coverage(report, spares, layout, complete, args):
     where = (f"{names[worst]} ({layout.components[names[worst]].master}) at "
              f"({xs[worst] / units:.2f}, {ys[worst] / units:.2f}) um, nearest module {nearest[worst]}")
     if args.coverage_max is None:
-        report.note("coverage", figure, "no limit given")
+        report.note(item, figure, "no limit given")
     else:
-        report.item("coverage", best[worst] <= args.coverage_max * units, figure, limit)
+        report.item(item, best[worst] <= args.coverage_max * units, figure, limit)
     report.note("worst covered cell", where)
 
 
@@ -927,18 +1072,28 @@ def report_chains(report, path):
 
 # Outputs
 
-def write_handoff(path, spares, layout):
+def write_handoff(path, spares, layout, used=None, used_path=None):
     units = layout.units
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as out:
         out.write(f"# Spare cells of {spares.level}, generated by scripts/check_spares.py from the\n")
         out.write(f"# insertion list {spares.path} and the final DEF {layout.path}.\n")
         out.write("# Placement origins in um, clock - where the cell has none.\n")
-        out.write("instance,cell,x_um,y_um,orient,module,role,clock\n")
+        if used is None:
+            out.write("instance,cell,x_um,y_um,orient,module,role,clock\n")
+        else:
+            out.write(f"# Spares used by the ECO from {used_path}, with the instance or net each stands for.\n")
+            out.write("instance,cell,x_um,y_um,orient,module,role,clock,state,stands_for\n")
         for spare in spares.cells:
             cell = layout.components[spare.name]
-            out.write(f"{spare.name},{cell.master},{cell.x / units:.3f},{cell.y / units:.3f},"
-                      f"{cell.orient},{spare.module},{spare.role},{spare.clock}\n")
+            row = (f"{spare.name},{cell.master},{cell.x / units:.3f},{cell.y / units:.3f},"
+                   f"{cell.orient},{spare.module},{spare.role},{spare.clock}")
+            if used is not None:
+                stands = used.get(spare.name, "-")
+                if "," in stands or '"' in stands:
+                    stands = '"' + stands.replace('"', '""') + '"'
+                row += f",{'used' if spare.name in used else 'unused'},{stands}"
+            out.write(row + "\n")
 
 
 def write_fault(path, spares, layout):
@@ -998,7 +1153,11 @@ def main():
     parser.add_argument("--chains", help="chain lengths to print")
     parser.add_argument("--handoff", help="CSV of the spares, written when the check passes")
     parser.add_argument("--fault-def", help="write a DEF copy with one spare moved and one tie cut, and stop")
+    parser.add_argument("--used", help="spares that a metal-only ECO took: spare, what it stands for")
+    parser.add_argument("--start", help="DEF the ECO started from, for places and inputs left as inserted")
     args = parser.parse_args()
+    if args.start and not args.used:
+        parser.error("--start goes with --used")
 
     report = Report(args.level)
     try:
@@ -1012,19 +1171,27 @@ def main():
             raise Stop(f"level {args.level}, list for {spares.level}, DEF of {layout.design}")
         if spares.units != layout.units:
             raise Stop(f"list in {spares.units} dbu per um, DEF in {layout.units}")
+        used = read_used(args.used) if args.used else {}
+        start = Layout(args.start) if args.start else None
+        if start is not None and (start.design != layout.design or start.units != layout.units):
+            raise Stop(f"start DEF of {start.design} in {start.units} dbu, ECO DEF of {layout.design}")
         if args.fault_def:
             write_fault(args.fault_def, spares, layout)
             return
 
         by_module = check_list(report, spares, macros, layout.units)
         present = check_present(report, spares, layout)
-        check_unmoved(report, spares, layout, present)
-        check_tied(report, spares, layout, present, by_module)
-        check_stitched(report, spares, layout, present)
+        if used:
+            check_used(report, spares, used)
+        check_unmoved(report, spares, layout, present, start)
+        check_tied(report, spares, layout, present, by_module, used)
+        if used:
+            check_connected(report, spares, layout, present, used, start)
+        check_stitched(report, spares, layout, present, used)
         check_clocked(report, spares, layout, present, by_module)
-        check_count(report, spares, layout, args)
-        complete = complete_modules(report, spares, layout, present, by_module, args)
-        check_coverage(report, spares, layout, complete, args)
+        check_count(report, spares, layout, args, used)
+        complete = complete_modules(report, spares, layout, present, by_module, args, used)
+        check_coverage(report, spares, layout, complete, args, used)
         if args.no_channels:
             check_channels(report, spares, layout, present)
         if args.no_clocked:
@@ -1041,7 +1208,7 @@ def main():
     # A failing layout must not leave an older list behind for the hand-off.
     if args.handoff:
         if report.failures == 0:
-            write_handoff(args.handoff, spares, layout)
+            write_handoff(args.handoff, spares, layout, used or None, args.used)
             report.note("hand-off list", args.handoff)
         elif os.path.exists(args.handoff):
             os.remove(args.handoff)

@@ -1,7 +1,7 @@
-# Functional ECO settings
+# Metal-only ECO settings
 
-# Fill cells within this distance of a new cell's first location come out before legalizing (um).
-set eco_fill_margin 4.0
-
-# Legalizing moves a new cell at most this far (um).
-set eco_max_displacement 20
+# The patch's nets are routed on M2 to M5 (pins on M1), so that V5 and the layers above keep
+# release 1.3's masks.
+set eco_signal_layers M2-M5
+set eco_bottom_layer M1
+set eco_top_layer M5
