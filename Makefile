@@ -39,6 +39,7 @@ help:
 	@echo "checks:     early check-floorplan checks hold-report equiv equiv-fault scan-sim scan-sim-fault"
 	@echo "            spares-check spares-check-fault start-check own-checks signoff-frozen"
 	@echo "releases:   start (release 1.2 built from its commit) fold-diff"
+	@echo "release 1.4: eco (the metal-only ECO on the 1.3 top) eco-checks eco-handoff eco-images eco-power-report"
 	@echo "power:      power-report (power by class, unit, net and bus at both levels, from sign-off's power runs)"
 	@echo "            test (what CI runs)"
 	@echo "            signoff (both levels from scratch to GDS, hand-off views, the sign-off command, checks)"
@@ -176,20 +177,22 @@ test: port-check signoff-bench-tile signoff-bench-top place-tile ci-route-tile p
 ci: test
 
 # Release 1.2's layout built from its commit (the frozen tables' start), both levels rebuilt to
-# GDS with spares, the hand-off views, every check of the sign-off command at both levels
+# GDS with spares, release 1.4's ECO on the top, the hand-off views of the three, every check of
+# the sign-off command at the three
 # (SIGNOFF_FLAGS=--record records their figures), then the project's own checks. All run even
 # when one fails, and the target fails if any did; SIGNOFF OPEN passes here, and only SIGNOFF
 # PASS is signed off.
 SIGNOFF_FLAGS ?=
-signoff: start route-tile views-tile route-top handoff
+signoff: start route-tile views-tile route-top handoff eco eco-handoff eco-images
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_tile.toml || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_top.toml || status=1; \
-	$(MAKE) --no-print-directory checks own-checks THREADS=$(THREADS) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_top_eco.toml || status=1; \
+	$(MAKE) --no-print-directory checks own-checks eco-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # The project's checks beside sign-off, each seen to fail on a bad input by its -fault target
-OWN_CHECKS := start-check spares-check spares-check-fault equiv equiv-fault scan-sim scan-sim-fault \
+OWN_CHECKS := start-check spares-check spares-check-fault equiv equiv-fault equiv-spares-fault scan-sim scan-sim-fault \
     reset-check port-check bench-probe
 .PHONY: own-checks
 own-checks:

@@ -223,9 +223,10 @@ eco-power-report: $(POWER_ECO_RUN)/power/instances.tsv
 	    --out $(POWER_OUT)/oxb_top_eco.txt --spares $(TOP)/spares.txt --tsv $(POWER_OUT)/oxb_top_eco.tsv
 
 # What CI runs of the ECO: the stage, its start, equivalence and fault, every scan chain, the spare
-# check, the GDS comparison, the bench, and sign-off's lock, design, bench and frozen checks
+# check, the GDS comparison, the bench in the simulator, and sign-off's lock, design and frozen checks
+# (its Verilator bench of the ECO runs at release, since its build alone takes about ten minutes)
 .PHONY: signoff-eco-ci
 signoff-eco-ci: $(ECO)/src/patched $(ECO)/final.gds $(ECO)/synth.v
-	$(SIGNOFF_RUN) signoff/oxb_top_eco.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/oxb_top_eco.ci
+	$(SIGNOFF_RUN) signoff/oxb_top_eco.toml --only lock,design,frozen --out $(BUILD)/signoff/oxb_top_eco.ci
 
 test: eco eco-start-check eco-equiv eco-equiv-fault eco-scan-sim eco-spares-check eco-gds-layers eco-bench signoff-eco-ci

@@ -134,3 +134,14 @@ max = 18
 
 # Faults of the release 1.4 review, one for each serious case. They patch the ECO's patched copies
 # in the build folder.
+
+# Case 17, the reply header's bit cleared when the core becomes ready, so that a commit dropped
+# during a core reset reads back as accepted
+[[fault]]
+patch = "tests/faults/kept_set_on_ready.patch"
+fails = "bench:run/test=core_reset_ring+commit_lost+held_read_core_reset+core_release_edges+ring_reset_lost+random"
+
+# Case 18, one changed net left as in release 1.3: a read for a core that is not ready still waits
+[[fault]]
+patch = "tests/faults/read_held_in_core_reset.patch"
+fails = "bench:run/test=core_reset_ring+commit_lost+held_read_core_reset+core_release_edges+ring_reset_lost+random"
