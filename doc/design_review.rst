@@ -14,7 +14,10 @@ design, and the bench run or own check that must then fail (the
 ``[[fault]]`` entries of the top's sign-off configuration, seventeen since
 release 1.3 folded the read-back into the RTL, run by the sign-off command's
 faults check). Rows 13 to 16 come from the review of the release 1.3 plan
-(the fold, and spare cells in a base-layer re-layout). The model
+(the fold, and spare cells in a base-layer re-layout), and rows 17 to 20 from
+the review of the release 1.4 plan (no ring stop for a core that is not
+ready, as a metal-only ECO with the spare cells). The release 1.4 faults are
+in the ECO's own sign-off configuration. The model
 checks (``make model``) cover the request table's grant, merge and replay
 rules only, not the commit handshake. Top bench
 runs are named by their ``test=`` plusarg and tile bench runs by ``tile``
@@ -275,9 +278,11 @@ before it.
      - A read for a node whose core is held in reset stops the whole ring
        until that reset ends.
      - minor
-     - Kept, since the plan holds a read like a commit. The specification
-       tells the sequencer never to read such a node.
-     - ``test=read_core_reset`` (a read held during a core reset)
+     - Kept in releases 1.2 and 1.3, since the plan holds a read like a
+       commit, and the specification told the sequencer never to read such
+       a node. Release 1.4 answers such a read at once (row 17).
+     - ``test=read_core_reset`` (a read held during a core reset; answered
+       at once from release 1.4)
      - none
    * - 3.6
      - Four rows of the reset table still described the ring ports of
@@ -339,3 +344,43 @@ before it.
      - sign-off ``--only faults,crossings`` on the first build of the
        folded design, then faults 17 of 17 at release
      - the seventeen faults themselves
+   * - 17
+     - A commit dropped during a core reset reads back as accepted once the
+       reset has ended, and the flagged descriptor then waits for good.
+     - serious
+     - The reply header's low bit: ``0xC1`` while no commit has been
+       accepted since the ring last saw the core not ready, ``0xC0`` after
+       one, from a new ``ring_clk`` register on a spare flop.
+     - ``test=commit_lost``, ``test=core_reset_ring``,
+       ``test=core_release_edges`` (release 1.4 bench)
+     - ``kept_set_on_ready``: the bit clears when the core becomes ready
+   * - 18
+     - A copy of the changed registers' cones takes 140 to 240 gates,
+       against about six spare modules within 50 um of the ring node.
+     - serious
+     - The patch is made at the nets whose function changes, keeping all
+       logic behind them: four gates, one flop and its clock gate, counted
+       by function against the spares within reach before the first run
+       (``patch.rpt``: AND2 1 of 5, OR2 2 of 5, AO32 1 of 5, SDFH 1 of 12,
+       ICG 1 of 3). Sign-off's goals hold cells added, removed, moved and
+       resized at 0.
+     - the goals and frozen check of the ECO's sign-off, the project's
+       equivalence of the patched netlist
+     - ``read_held_in_core_reset``: one changed net left as in 1.3
+   * - 19
+     - A reply decision held from the header cannot be tested, because the
+       data byte is ``0x00`` either way.
+     - minor
+     - No such bit and no data mask: the header's bit is the commit record
+       alone.
+     - ``test=commit_lost`` (an all-default layer, told apart by the header
+       only)
+     - none
+   * - 20
+     - The specification kept as a patch contradicts the released block.
+     - minor
+     - The interface specification and the integration notes are edited in
+       place and say which release behaves which way. Only the RTL and the
+       bench are patches in ``eco/``.
+     - reading the documents
+     - none

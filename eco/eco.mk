@@ -230,3 +230,14 @@ signoff-eco-ci: $(ECO)/src/patched $(ECO)/final.gds $(ECO)/synth.v
 	$(SIGNOFF_RUN) signoff/oxb_top_eco.toml --only lock,design,frozen --out $(BUILD)/signoff/oxb_top_eco.ci
 
 test: eco eco-start-check eco-equiv eco-equiv-fault eco-scan-sim eco-spares-check eco-gds-layers eco-bench signoff-eco-ci
+
+# Which of the ECO's wires and used spares sign-off's DRC draws have covered. Each draw is a run
+# of its own: make eco-drc-draw SEED=N, then make eco-drc-windows over every draw folder there is.
+ECO_DRC_DRAWS = $(sort $(wildcard $(BUILD)/signoff/oxb_top_eco.drc*))
+.PHONY: eco-drc-draw eco-drc-windows
+eco-drc-draw: $(ECO)/final.gds
+	$(SIGNOFF_RUN) signoff/oxb_top_eco.toml --only drc --seed $(SEED) --out $(BUILD)/signoff/oxb_top_eco.drc$(SEED)
+eco-drc-windows: $(ECO)/final.def $(ECO_PATCH)/used.txt
+	@status=0; python3 scripts/drc_windows.py $(ECO)/final.def $(ECO)/route_nets.txt $(ECO_PATCH)/used.txt \
+	    $(ECO_DRC_DRAWS) $(POWER_LEFS) > $(ECO)/drc_windows.txt || status=$$?; \
+	grep -v '^open' $(ECO)/drc_windows.txt; exit $$status
