@@ -1,3 +1,103 @@
+Release 1.4: the ring node's new rules as a metal-only ECO
+==========================================================
+
+Release 1.4 answers a read for a node whose core is not ready at once, drops
+a commit for it, and flags in the reply header whether a commit has been
+accepted since the ring last saw the core not ready (interface
+specification, Configuration read-back and Configuration commit). Release
+1.3's base layers are on the masks, so the change is made in M1 to M5 and V1
+to V4 with 1.3's spare cells, and no cell is added, removed, moved or
+resized. "Row N" is a row of ``runs/runs.csv``. Figures below are from the
+build of this checkout (``make eco``) unless they name a row.
+
+Start
+-----
+
+The start is ``build/oxb_top/final.def`` as this checkout's unchanged RTL,
+constraints and scripts rebuild release 1.3's top at 8 threads. Its SHA-256
+was the same in the release 1.3 run (rows 86 to 89) and in a rebuild into an
+empty build folder (``make route-top``, 2 min 32 s):
+``e1747bd316ad3dbf0ff8b070fc5179fecaeeacd54d4ace4abb65d9e90d913700``
+(``runs/eco_start.txt``, ``make eco-start-check``).
+
+Patch
+-----
+
+``eco/rtl.patch`` changes ``oxb_ring`` only. Reading the routed netlist, the
+old condition "core seen ready and no commit unacknowledged" is one AND2
+whose output feeds two hold terms (the read and commit part of ``allowed``
+and of ``held_next``), and the commit toggle's condition is one AND4 behind
+an inverter that feeds both the toggle and the pending terms. So the patch
+is made at those nets, and all logic behind them stays:
+
+============================== ==========================================================
+Change                          Netlist edit
+============================== ==========================================================
+hold terms of reads, commits    the two loads of the old AND2 move to the existing
+                                "no commit unacknowledged" OR2
+commit needs the core ready     spare AND2 (old commit, ready) drives the inverter
+new register and its load       spare flop on chain 8, D from the ready inverter; its
+                                module's spare clock gate takes a spare OR2 (not ready,
+                                or commit) as enable
+reply header's low bit          spare OR2 (no commit kept, or not ready) and spare AO32
+                                (answer at a header, bit; or the old bit 0, tie high)
+                                drive output register bit 0
+============================== ==========================================================
+
+``scripts/eco_spares.py`` finds each net by a query from registers that
+synthesis keeps by name (the core-ready synchronizer, ``req_q``, ``body_q``,
+``out_data_q[0]``) and stops if a cell on the way is not the expected kind.
+It bound each gate to the nearest unused spare of its function before the
+first run (``build/oxb_top_eco/patch/patch.rpt``): within 50 um of the ring
+node's centre there are 5 AND2 (1 used), 5 OR2 (2), 5 AO32 (1), 12 ring or
+core spare flops (1) and 3 spare clock gates (1). A cone copy, as in release
+1.2, would have taken 140 to 240 gates (review row 18). The register is
+``spare_m0_sdfh_2``, not its module's first flop, and the gates are in
+modules ``spare_m0`` and ``spare_m1``. The enable inverter of ``spare_m0``,
+which drove the clock gate before, now drives nothing.
+
+Routing
+-------
+
+``flow/oxb_top/eco.tcl`` makes the connections on the routed 1.3 database
+and takes the wires off the 18 nets whose pins changed (4 new). In a
+scratch session from that DEF, ``flow/oxb_top/eco_route.tcl`` turns every
+other routed net (61,218 nets, 1,840,821 wire and via shapes) into special
+wiring, so the router takes them as fixed, and routes the 18 nets on M1 to
+M5 in 11 s. ``scripts/def_splice.py`` puts their wiring into the patched DEF.
+The router's report lists 46,099 violations, all on the fixed supply shapes
+(21,674 RightWayOnGridOnly and 24,425 Width Table, rules it applies to
+special wiring) and none on a routed net; sign-off's routing and DRC checks
+pass. ``scripts/route_diff.py`` finds exactly the 18 nets changed, no other
+net and no special net; no neighbour had to move. ``scripts/gds_layers.py``
+finds M1 to M5 and V1 to V4 changed, V5 to M9 unchanged, and every instance
+and child cell the same. The first attempt kept the masks, so no further
+attempt was needed.
+
+Timing
+------
+
+In the flow's own session (both corners loaded, the flow's extraction),
+setup and hold read +33.6 and +8.5 ps on both the 1.3 top and the ECO's top.
+The ECO's paths hold at least +28 ps at the fast corner, and the path from
+the core-ready synchronizer into the new register +65.6 ps, so no hold
+repair with spare buffers was needed. Sign-off and the flat check give the
+release figures (README).
+
+Equivalence
+-----------
+
+The project's equivalence (``make eco-equiv``) reruns the patch script on
+release 1.3's placed netlist, bound to the same spares, and proves that copy
+against the patched RTL, then the ECO's routed netlist against it register
+by register. The first proof found no relation between the registers until
+the used spare flop and clock gate carried their RTL names in the proof's
+copy of the netlist (``scripts/rename_used.py``); it then passed in 10 s.
+``tools/equiv_spares.py`` names every spare flop and gate: 48 unused, and
+the two used ones paired with ``u_ring.commit_kept_q`` and
+``u_ring.u_kept_gate.u_icg``. ``make eco-equiv-fault`` turns the ECO's AND2
+into an OR2 and sees the proof fail.
+
 Release 1.2: the read-back ECO on the routed top
 =================================================
 
