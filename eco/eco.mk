@@ -58,6 +58,7 @@ eco-start-check: $(TOP)/final.def
 # function (patch.rpt counts them against the spares within reach of the ring node)
 ECO_PATCH := $(ECO)/patch
 $(ECO_PATCH)/patch.tcl: $(TOP)/final.v $(TOP)/final.def $(TOP)/spares.txt scripts/eco_spares.py scripts/eco_patch.py
+	@mkdir -p $(ECO_PATCH)
 	$(call logged,python3 scripts/eco_spares.py $(TOP)/final.v $(TOP)/spares.txt $(TOP)/final.def $(ECO_PATCH),$(ECO)/patch.log)
 $(ECO_PATCH)/used.txt $(ECO_PATCH)/nets.txt $(ECO_PATCH)/patch.rpt: $(ECO_PATCH)/patch.tcl
 	@test -f $@
