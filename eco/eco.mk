@@ -103,8 +103,9 @@ $(ECO)/route_diff_summary.txt: $(ECO)/final.def $(TOP)/final.def scripts/route_d
 	    END { if (differ != touched || special != 0) { print "eco: " differ " nets differ, " touched " routed on purpose, " special " special"; exit 1 } }' \
 	    $(ECO)/route_diff_summary.txt
 
+# The patched sources and their synthesis are part of the stage, since sign-off reads both.
 .PHONY: eco
-eco: $(ECO)/final.gds $(ECO)/scan_chains.txt $(ECO)/route_diff_summary.txt
+eco: $(ECO)/final.gds $(ECO)/scan_chains.txt $(ECO)/route_diff_summary.txt $(ECO)/src/patched $(ECO)/synth.v
 	@sed -n '/gates by function/,/total/p' $(ECO_PATCH)/patch.rpt
 	@cat $(ECO)/9_eco.rpt
 
