@@ -88,3 +88,12 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 87,oxb_top,"release 1.3 run: make signoff, the folded RTL laid out anew with 774 spare cells (SIGNOFF PASS, faults 17/17, frozen against release 1.2, whole block 113.57 mW)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),58408,1.77,53.67,a8294f6,runs/top_signoff.rst
 88,oxb_tile,release 1.3 run: signoff --release on the build of row 86 (SIGNOFF PASS),+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,a8294f6,runs/tile_signoff.rst
 89,oxb_top,"release 1.3 run: signoff --release on the build of row 87 (SIGNOFF PASS, 32 passed: frozen 7/7, faults 17/17, record 18/18); drc at seeds 11 to 14 beside it, each 130 of 648 windows, pass",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),58408,1.77,53.67,a8294f6,runs/top_signoff.rst
+90,oxb_top,"release 1.3's top rebuilt by make route-top from this checkout's unchanged RTL, constraints and scripts in an empty build folder (2 min 32 s): DEF SHA-256 e1747bd3 as in the release 1.3 run, the ECO's start",,,,,,,,,,,15e17f8,runs/top_eco.rst
+91,oxb_top_eco,"release 1.4 ECO in the checkout (make eco): 4 spare gates, 1 spare flop and its clock gate, 18 nets routed on M1 to M5 with every other net held, no other net changed; flow session with both corners",+33.6,0.0,+8.5 (fast),,0,0,,,,,0e467ed,runs/top_eco.rst
+92,oxb_top_eco,"release 1.4 ECO: sign-off --only on the checkout's build, frozen 14/14, equiv, rtl, routing, bench, gatesim, slack, power, clocks, faults 2/2 pass; goals error there for want of the frozen figures",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,,0e467ed,runs/top_signoff.rst
+93,oxb_tile,"first release 1.4 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone of 2b8cee4 (85 min 31 s, SIGNOFF PASS, 28 passed)",+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,2b8cee4,runs/tile_signoff.rst
+94,oxb_top,"first release 1.4 run: make signoff, release 1.3's top rebuilt (SIGNOFF PASS, 31 passed, DEF hash as recorded)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),58408,1.77,53.67,2b8cee4,runs/top_signoff.rst
+95,oxb_top_eco,"first release 1.4 run: make signoff, sign-off of the ECO FAIL (17 passed): the patched sources and synthesis were not built yet; checks, own checks and ECO checks pass",,,,,,,,,,,2b8cee4,runs/top_signoff.rst
+96,oxb_tile,first release 1.4 run: signoff --release on the build of row 93 (SIGNOFF PASS),+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,2b8cee4,runs/tile_signoff.rst
+97,oxb_top_eco,"first release 1.4 run: signoff --release on the build of row 95 once the ECO checks had built its sources (31 passed, record failed on figures of the failed run: frozen 14/14, goals 8/8, faults 2/2, DRC 0); oxb_top's --release stopped",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,53.67,2b8cee4,runs/top_signoff.rst
+98,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seeds 21 to 24 on the checkout's GDS (equal to the release run's), each pass on 130 of 648 windows, covering 277 of the ECO's 537 shapes together (make eco-drc-windows); seed 25 stopped",,,,,,,0,,,,,2b8cee4,runs/top_signoff.rst

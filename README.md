@@ -13,6 +13,94 @@ own clock writes the configuration. The design holds no SRAM.
 
 ![Routed top: twelve tiles north and south of the spine](doc/images/oxb_top_routed.png)
 
+**Release 1.4** makes one change to release 1.3, in the metal layers
+alone: no packet stops the configuration ring while a node's core is not
+ready. Its release run is under way on a fresh clone of commit `142cd53`
+with an empty build folder. The first release run, on commit `2b8cee4`
+(rows 93 to 97 of `runs/runs.csv`), built release 1.2's layout, release
+1.3's tile and top and the ECO in `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` (85 minutes 31 seconds), with SIGNOFF PASS at
+`oxb_tile` (28 passed) and `oxb_top` (31 passed) and `make checks`, the own
+checks and the ECO's checks passing. Its sign-off of `oxb_top_eco` failed,
+because the patched sources and their synthesis were not yet built when it
+ran (`142cd53` makes them part of `make eco`). `--release` on that build
+then passed at `oxb_tile` (29 passed), and at `oxb_top_eco` every check but
+`record` passed (31 passed: frozen 14 of 14, goals 8 of 8 with 0 cells
+added, removed, moved or resized and 18 nets rerouted, faults 2 of 2, DRC 0),
+the record holding figures of the failed run. The top's `--release` was
+stopped to give the machine to the second run.
+
+![Release 1.4's wires beside the ring node: used spares red, the rest of their modules orange, the 18 rerouted nets by layer](doc/images/oxb_top_eco_closeup.png)
+
+What release 1.4 changes (interface specification, Configuration read-back
+and Configuration commit; integration notes, Reading the configuration
+back):
+
+- A read for a node whose core is not ready (in reset, or not yet aligned
+  after one) is answered at once in its place, and a commit for it is
+  dropped. Bytes behind them pass on time. Writes, and reads and commits
+  behind a pending commit, wait as before.
+- The reply header's low bit tells the sequencer what the node holds:
+  `0xC0` means the last accepted commit stands, `0xC1` that no commit has
+  been accepted since the ring last saw the core not ready (also after any
+  ring reset), so the layer must be written and committed again. The
+  sequencer's rule: it may read any node at any time, and it confirms a
+  commit by reading one register back and repeats writes and commit on
+  `0xC1`. A read is no longer a way to wait for a core reset to end.
+- A ring may mix 1.3 and 1.4 nodes. A 1.3 node still stops the ring for a
+  core that is not ready and always answers `0xC0`; it passes a 1.4 node's
+  `0xC1` unchanged.
+
+How it was made (`runs/top_eco.rst`, `make eco`):
+
+- Release 1.3's RTL, constraints and scripts are unchanged, so `make`
+  rebuilds its layouts, and the ECO's start is the 1.3 top, whose DEF hash
+  was equal in the 1.3 release run, a rebuild in an empty folder and this
+  release run (`runs/eco_start.txt`, `make eco-start-check`). The RTL and
+  bench changes are `eco/rtl.patch` (`oxb_ring` only) and `eco/bench.patch`,
+  applied to copies in `build/oxb_top_eco/src`; `tb/` equals the testbench
+  lock.
+- `scripts/eco_spares.py` makes the patch at the nets whose function
+  changes: four gates (AND2, two OR2, AO32), one `ring_clk` spare flop as
+  the new register and its module's spare clock gate, each bound to the
+  nearest unused spare of its function (review case 18). Two pins of
+  existing gates move to an existing net. No cell is added, removed, moved
+  or resized.
+- Only the patch's 18 nets are routed, on M1 to M5, in a scratch session
+  where every other net is special wiring, and their wiring is spliced into
+  the patched DEF. No other net changed (`scripts/route_diff.py`), and the
+  GDS differs from 1.3's on M1 to M5 and V1 to V4 only
+  (`scripts/gds_layers.py`, `changed_layers.txt` in the hand-off).
+- `signoff/oxb_top_eco.toml` holds the ECO to the top's locked limits with
+  `[frozen]` ports, pins, pin order, outline, base layers, clock tree and V5
+  to M9 against the rebuilt 1.3 top, goals of 0 cells added, removed, moved
+  and resized, at most 18 nets rerouted and 114 mW, and the faults of review
+  cases 17 and 18. The project's own checks on the ECO's top: flat timing,
+  insertion and skew, every scan chain, the four-state reset check (the new
+  register has no reset and is loaded in every ring reset), the port check,
+  equivalence with every spare flop and gate named one by one, the spare
+  check with the used spares listed, and the GDS comparison
+  (`make eco-checks`).
+- The bench patch adds five tests and changes three that expected a stop:
+  `core_reset` (a commit in a core reset is dropped, the packet behind it
+  passes during the reset), `reset_writes` (every byte is taken during the
+  reset) and `read_core_reset` (reads in a core reset are answered at once
+  with `0xC1`). The shared reply check models the header's bit.
+
+The ECO's top in that run (sign-off, `--release` of `oxb_top_eco`): setup
++39.6 ps and hold +4.0 ps, as release 1.3; power 113.57 mW within 114;
+drop 1.12%; DRC 0 on the default draw. Flat over both levels (`make
+eco-layout-checks`): setup +28.9 ps, hold +3.6 ps; `clk` insertion 382.7 ps
+(slow) and 240.6 ps (fast) with skew 40.4 and 26.6 ps, `ring_clk` insertion
+124.6 and 71.8 ps with skew 68.0 and 38.8 ps, all as release 1.3.
+
+**Building earlier releases.** Each release builds from its own commit: in
+a fresh clone, check out `a94a754` (1.0), `67168e9` (1.1), `54617ba` (1.2)
+or `a8294f6` (1.3), run `make signoff THREADS=8` with an empty build folder,
+then `signoff run signoff/NAME.toml --release` at each level (`oxb_top_eco`
+too for 1.2). Release 1.3's layouts are also what this commit's `make
+route-tile route-top` builds, unchanged.
+
 **Release 1.3** is commit `a8294f6`, the base for the chip's next
 base-layer tape-out. On a fresh clone of it with an empty build folder,
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (45 minutes 22 seconds)
@@ -64,10 +152,6 @@ What changed in release 1.3:
 - Power: 113.57 mW for the block (tiles 59.90, top 53.67), within 114 mW.
   The spares take 0.005 mW in sign-off's power run (`make power-report`).
 
-**Building earlier releases.** Each release builds from its own commit: in
-a fresh clone, check out `a94a754` (1.0), `67168e9` (1.1) or `54617ba` (1.2),
-run `make signoff THREADS=8` with an empty build folder, then `signoff run
-signoff/NAME.toml --release` at each level (`oxb_top_eco` too for 1.2).
 `make start THREADS=8` builds release 1.2's layout of both levels from its
 commit in a worktree under `build/start_1.2`, and `make start-check` compares
 its DEFs with the hashes of two earlier builds (`runs/start_1.2.txt`).
@@ -219,101 +303,91 @@ command compares with each later run.
 
 ## What is open
 
-Nothing is on the pending list. These are the known weaknesses, each with
-its figure and where it is recorded. Those of release 1.3 come first.
+Nothing is on the pending list (`signoff/pending` is empty). This is the one
+current list of known weaknesses, for release 1.4 and what it keeps of 1.3,
+each with its figure and where it is recorded.
 
-- Hold margins fell with the re-layout: the top's sign-off hold slack is
-  +4.0 ps and the flat one +3.6 ps at the fast corner (release 1.2: +11.4
-  and +9.8 ps), against the flow's 10 ps target. Both pass; the flow's hold
-  repair was not rerun with a larger margin.
-- The power margin is 0.43 mW (113.57 mW against 114). The spares' own
-  share is 0.005 mW in sign-off's power run; the load of the ten spare gates'
-  clock pins on the tree is in the clock tree's switching and was not split
-  out (about 2 uW a gate by the review's estimate).
-- Spare gates do not have their functional enable tied low, as the plan
-  first said. Each is the Q of the module's first spare flop, whose D is
-  tied low: with a tied enable, capture mode has no clock at the spare flops
-  and sign-off's `constrained` check failed on the ten chain links behind
-  them. A later change must move that flop last.
-- Spare flops end their chains because sign-off's equivalence from
-  synthesis left ten spare flops inside the runs undecided. The project's
-  own equivalence takes the spares as extra state and checks their number
-  against the list (`tools/equiv_spares.py`), which names them by count,
-  not one by one.
+Release 1.4 (the metal-only ECO)
+
+- Sign-off's DRC runs on 130 of the top's 648 windows a draw. The windows
+  of each draw can be read from the clips it leaves, so
+  `make eco-drc-windows` counts the ECO's wire segments, vias and used
+  cells that the draws' windows cover. Four draws of the ECO's GDS (seeds 21
+  to 24, each passing) cover 277 of its 537 shapes; the rest lie in
+  windows that none of these draws, nor the four of release 1.3, chose
+  (along the die's south edge at x 0 to 19 um and 29 to 50 um, and around
+  `spare_m1`). A fifth draw (seed 25) was stopped unfinished to free the
+  machine for the release run.
+- The patch used the ring corner's two spare modules (`spare_m0`'s only OR2,
+  `spare_m1`'s AND2, OR2 and AO32), so the next change there has no
+  complete module within 30 um: coverage counted on the unused spares is
+  52.5 um, and `make eco-spares-check` reports it without the 1.3 limit.
+  `spare_m0`'s enable inverter, which drove the used clock gate, now drives
+  nothing.
+- The router, in the scratch session, reports its own rules on the fixed
+  supply shapes (21,674 RightWayOnGridOnly and 24,425 Width Table), none on
+  a routed net; `scripts/def_splice.py` fails on any that touches one.
+  Sign-off's routing and DRC checks pass.
+- The project's equivalence proves the used spare flop and clock gate only
+  with their RTL names given in the proof's copy of the netlist (from the
+  patch's used list); without them eqcheck found no relation between the
+  registers. Sign-off's own equivalence and RTL checks need no such help.
+- The bench has one node, so a ring of mixed 1.3 and 1.4 nodes is covered
+  only by a hop-1 reply passing through. Headers within 10 ring edges of a
+  reset edge may be either value in the shared check (only the directed
+  tests pin them), no test commits in the first cycles after a ring reset,
+  and data bytes in review row 11's undefined window are not judged. The
+  twelve runs take about 35 s of sign-off's 40 s guidance in Verilator,
+  where the 1.3 tests take 31 s.
+- Review cases 19 and 20 have no fault (the first is a rule against a
+  design choice, the second concerns documents).
+
+Kept from release 1.3
+
+- Hold: the top's sign-off hold slack is +4.0 ps and the flat one +3.6 ps
+  at the fast corner, against the flow's 10 ps aim. The worst classes are
+  the `desc_data` and `wgt_data` input ports (`runs/top_hold.rst`); the
+  flow's hold repair was not rerun with a larger margin, and the ECO added
+  no hold cell.
+- Power: 113.57 mW against 114 mW (margin 0.43 mW). The spare gates'
+  clock-pin load is in the clock tree's switching and not split out.
+- Each spare clock gate's functional enable is its first spare flop's Q,
+  with D tied low, not a tie, because a tied enable left chain links
+  unclocked in capture. The spare flops end their chains, since sign-off's
+  equivalence could not decide them inside.
 - The spare check takes its clock and scan traces through one-input buffers
-  and inverters only, and it counts coverage to complete modules' boxes
-  from cell centres.
-- Design review cases 13 to 15 have no planted fault; the spare check, the
-  utilization check and the power goal fail on their own figures.
-- A metal-only change on this base has not been tried. Release 1.2's
-  rebuilt ECO moved 10 nets it was not given, and holding the other wires
-  FIXED left 57 M2 violations (`runs/eco12_routing.rst`).
-
-- Design review case 12 (scan after the ECO) has no fault planted in the
-  sign-off configuration; `make scan-sim-fault` shows the shift simulation
-  failing on a cut chain. Case 10 belongs to release 1.2's ECO.
+  and inverters only, and counts coverage from cell centres to module boxes.
+- Review cases 12 to 15 have no planted fault; their checks fail on their
+  own figures, and `make scan-sim-fault` shows the shift simulation failing
+  on a cut chain.
 - The operand latency (5 cycles) is measured only outside sign-off, since
-  its probe reaches inside the tiles (`make bench-probe`). It matches loads by
-  value, so a word loaded twice in a row counts once, and padding is not
-  measured.
-- The release 1.2 bench runs its tests in twelve combined runs, the most
-  that sign-off takes. A test later in a run sees another random stream and
-  clock phase than alone, and a stall ends the whole run. Bank requests of
-  the bench's own read-back windows are not compared (only their sums), and
-  those windows cover output rows 0 to 3. The undefined data byte of review
-  case 11 cannot be produced in simulation, so the bench checks only the
-  reply's framing there. Not tried: a read behind a commit sent during a
-  core reset, a core reset that meets a read while a window runs, and a held
-  read cut by a core reset while a commit is pending. The existing `random`
-  and `ring_reset` tests read only unmapped addresses.
-- A read for a node whose core is held in reset stops the ring until that
-  reset ends (review row 3.5). The plan holds a read like a commit, and the
-  specification tells the sequencer not to read such a node.
-- Release 1.1, which stays as built, lets one more byte in behind a write
-  header that arrives in the ring cycle in which a commit goes on; nothing is
-  lost. Releases 1.2 and 1.3 hold it at once.
-
-- Hold margins stay near 10 ps at the fast corner (release 1.1: top
-  +11.4 ps in sign-off, +9.8 ps flat). The top has 4,926 hold cells
-  (input ports 4,192, of them `bank_rdata` 3,266 and `wgt_data` 860; scan 461; register paths 273). Those on input ports follow from the specification's
-  minimum input delay of 0 with 5% derates on a path with no common clock.
-  Release 1.0's 563 register-path cells were traced: six in ten sat on the
-  weight pipeline, which release 1.1 no longer has (`runs/top_hold.rst`).
-- The power targets are met by 0.24 mW (the block against 114 mW) and 0.36 mW (the top's own cells against 54.0 mW). The buses to the tiles keep their
-  wire and random data (`runs/top_power.rst`, What was not done), the tiles
-  were not changed, and the figures are estimates from a simulation without
-  cell delays.
+  its probe reaches inside the tiles (`make bench-probe`). It matches loads
+  by value, so a word loaded twice in a row counts once.
+- The bench runs its tests in twelve combined runs, the most that sign-off
+  takes, so a test later in a run sees another random stream and clock
+  phase than alone. Bank requests of the bench's own read-back windows are
+  not compared (only their sums).
 - The hand-off SDC files time output ports 3 to 17 ps more pessimistically
-  than the committed SDC with sign-off's helper, since a virtual clock gets
-  no common-path credit (`doc/integration.rst`).
-- Sign-off's own RTL check proves all but 6 of the top's 51,115 compare
-  points (bits 5 to 7 of each lane of the address generator's
-  `current_row_base_q`, a product cut to 8 bits) and 452 of the tile's 4,607
-  (the multipliers' product registers). Those rest on 20,000 random cycles
-  in that check. The project's own equivalence run proves the top's bits,
-  and the tile's netlist, against the RTL (`doc/equivalence.rst`), with the
-  synthesis stages as untrusted hints.
-- The DRC deck ran on 130 of the top's 648 windows at the default seed and
-  on 130 more at each of seeds 11 to 14 in release 1.3, all passing. The
-  report does not name the windows, so the draws' overlap is not known, and
-  windows outside them were not run. The tile's deck ran on the whole tile.
-- ASAP7 has no LVS deck: sign-off traced metal and vias to the cells' pins
-  and extracted no devices.
-- Drop is static, with ideal supplies at the M9 pins.
+  than the committed SDC with sign-off's helper (`doc/integration.rst`).
+- Sign-off's RTL check proves all but 35 of the ECO top's 51,119 compare
+  points (bits of the address generator's `current_row_base_q`, a product
+  cut to 8 bits), which rest on 20,000 random cycles there. The project's
+  own equivalence proves them.
+- ASAP7 has no LVS deck: sign-off traces metal and vias to the cells' pins
+  and extracts no devices. Drop is static, with ideal supplies at the M9
+  pins.
 - One tile mutant in control logic survives (`rst_n` stuck at 1 for
-  `acc_valid_q`), within the bar. It changes no output under the tile's
-  input contract, where the first step after a reset is a first step: a
-  k-induction proof and 68 million cycles of side-by-side random simulation
-  found no difference, and both found one within 7 and 60 cycles once the
-  contract was dropped. No bench test can catch it, so none was added.
-  Sign-off's own analysis does not assume the contract and keeps reporting
-  it. Those runs were made in a scratch folder and are not part of the
-  project.
+  `acc_valid_q`), within the bar; it changes no output under the tile's
+  input contract (a k-induction proof and 68 million random cycles in a
+  scratch folder, not part of the project). No bench test can catch it.
 - The tile bench checks the drain during reset only from the third reset of
-  its `test=reset` run on, and never drives a step while `rst_n` is low.
-- The weight port's width at `OC` = 2 and 3 is seen only by
-  `make port-check`, not by any simulation, since the block uses only the
-  low `64 x OC` bits.
+  its `test=reset` run on. The weight port's width at `OC` = 2 and 3 is seen
+  only by `make port-check`.
+- Release 1.1, which stays as built, lets one more byte in behind a write
+  header that arrives in the ring cycle in which a commit goes on; later
+  releases hold it at once. Releases 1.2 and 1.3 stop the ring for a read
+  or commit to a node whose core is not ready (review row 3.5); 1.4 does
+  not.
 
 ## Building and testing
 
@@ -330,17 +404,20 @@ to the RTL (the spare registers counted against the list) and sees a fault
 found, shifts a pattern through every scan chain, builds release 1.2's
 layout from its commit and checks its DEF hashes, runs the spare check and
 sees it fail on a bad copy, runs sign-off's frozen check at both levels
-against release 1.2, and measures the operand latency. CI runs it through
-`.ci/run`, which passed in 16 minutes 57 seconds (`make test` 1,016 s) on a
-clean checkout of the release commit `a8294f6` with an empty HOME, and in 24
-minutes 55 seconds (`make test` 1,495 s) on commit `9aad688` (records and
-documents since), both while the release run shared the machine. It leaves out the sign-off command's layout checks and
-the faults, which `make signoff` runs.
+against release 1.2, measures the operand latency, and builds release 1.4's
+ECO on the top with its start check, equivalence and fault, scan shift,
+spare check, GDS layer comparison, bench in the simulator, and sign-off's
+lock, design and frozen checks of the ECO. CI runs it through `.ci/run`,
+passed in 26 minutes 52 seconds (`make test` 1,612 s) on a clean checkout
+of the release commit `2b8cee4` with an empty HOME, while the release run
+shared the machine It leaves out the sign-off command's layout checks, the
+faults and the ECO's Verilator bench, which `make signoff` runs.
 
 The sign-off command's faults check puts each serious case of the design
 review back into a copy of the design (`tests/faults/`, one patch each) and
 runs the bench run or own check that must then fail. All seventeen are
-caught (`doc/design_review.rst` names the fault beside each case).
+caught, and the ECO's configuration has the two of review cases 17 and 18
+(`doc/design_review.rst` names the fault beside each case).
 
 Other targets: `make bench` (both testbenches in the simulator, every test
 in a run of its own), `make bench-probe` (operand latency),
@@ -352,12 +429,15 @@ channels, outline, Vt), `make reset-check`, `make equiv`, `make scan-sim`,
 `make spares-check`, `make spares-images`, `make start`, `make start-check`,
 `make fold-diff`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC and
 spare list of both levels in `build/handoff`, `doc/integration.rst`),
-`make own-checks`, and `make signoff`, which builds release 1.2's layout
-from its commit, rebuilds both levels from scratch to GDS, writes the
-hand-off views, runs the sign-off command at `oxb_tile` and `oxb_top`, then
-`make checks` and the own checks (45 minutes on 8 threads; pass
-`SIGNOFF_FLAGS=--record` to record the figures). A release then runs
-`signoff run signoff/NAME.toml --release` at both levels. Further targets:
+`make own-checks`, `make eco` and `make eco-checks` (release 1.4's ECO and
+its checks), `make eco-drc-draw SEED=N` and `make eco-drc-windows`, and
+`make signoff`, which builds release 1.2's layout from its commit, rebuilds
+both levels from scratch to GDS, makes the ECO, writes the hand-off views of
+the three, runs the sign-off command at `oxb_tile`, `oxb_top` and
+`oxb_top_eco`, then `make checks`, the own checks and the ECO's checks
+(86 minutes on 8 threads in the first release 1.4 run; pass `SIGNOFF_FLAGS=--record` to record the
+figures). A release then runs `signoff run signoff/NAME.toml --release` at
+the three. Further targets:
 `make port-check`, `make hold-report` (the top's hold cells by class and by
 launching and capturing module), `make power-report` (power of both levels
 by class, unit, net and bus, spares named, `runs/top_power.rst`). `make
@@ -371,7 +451,11 @@ integration takes over into `build/handoff/oxb_tile` and
 corners, the netlist, SPEF at each corner, stand-alone SDC files of each
 mode at each corner (each clock arrival written as its figure), the tile's
 pin order, each level's spare list (`spares.csv`), and a `MANIFEST` with
-each file's SHA-256, the commit and the run. None of them is committed.
+each file's SHA-256, the commit and the run. `make eco-handoff` writes the
+same views of release 1.4's top into `build/handoff/oxb_top_eco` (the cell
+keeps its name, `oxb_top`), with the spare list after the change
+(`spares.csv`, used spares marked) and the layer-by-layer comparison with
+release 1.3's GDS (`changed_layers.txt`). None of them is committed.
 `doc/integration.rst` gives the pins, clocks, budgets, resets, the ring, the
 power grid, the spares and their use in a metal-only change, and what was
 not checked.
