@@ -403,3 +403,56 @@ not judged::
 The report gives the number of windows but does not name them, so how far the five draws
 (the default seed and these four) overlap is not known; at most 650 window runs were made over
 648 windows, and windows outside every draw were not run.
+
+Release 1.4: the ECO's top (``signoff/oxb_top_eco.toml``)
+---------------------------------------------------------
+
+Before the release, ``--only`` runs on the checkout's build of the ECO (rows 91 and 92) passed
+every check they ran::
+
+   PASS  frozen       14 of 14 items passed, 188 s
+   PASS  equiv        6 of 6 items passed, 137 s
+   PASS  rtl          7 of 7 items passed, 299 s
+   PASS  routing      6 of 6 items passed, 509 s
+   PASS  bench        16 of 16 items passed, 432 s
+   PASS  gatesim      24 of 24 items passed, 639 s
+   PASS  slack        36 of 36 items passed, 597 s
+   PASS  faults       2 of 2 items passed, 284 s
+
+``goals`` failed there only because ``frozen`` was not part of that run, so its figures
+(``cells_added`` and the rest) were missing.
+
+The first release run, on a clean clone of ``2b8cee4`` (rows 93 to 97), reached the ECO's
+sign-off inside ``make signoff`` before anything had built the patched sources and their
+synthesis, which only the later own checks made::
+
+   FAIL  design       2 of 4 items passed, 0 s
+           fail files: 29 named files do not exist: build/oxb_top_eco/src/rtl/oxb_pkg.sv, ...
+   SIGNOFF FAIL oxb_top_eco (not signed off): 17 passed; failed: design, bench, coverage, ...
+
+``142cd53`` makes them part of ``make eco``. ``--release`` on that build, run once the own
+checks had built the sources, passed every check but the record, whose figures came from the
+failed run::
+
+   PASS  frozen       14 of 14 items passed, 178 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 313 s
+   PASS  drc          3 of 3 items passed, 1992 s
+   FAIL  record       12 of 13 items passed, 0 s
+   SIGNOFF FAIL oxb_top_eco (not signed off): 31 passed; failed: record; not applicable: antenna, rebuilt
+
+Its figures: cells added, removed, moved and resized 0, nets rerouted 18, setup +39.6 ps,
+hold +4.0 ps, power 113.57 mW, drop 1.12%, DRC 0.
+
+DRC draws of the ECO's GDS (``make eco-drc-draw SEED=N``, on the checkout's build, whose GDS
+has the release run's SHA-256), each on 130 of 648 windows, all passing::
+
+   seed 21: PASS drc 3 of 3, 84,210 stock markers, 1,064 s
+   seed 22: PASS drc 3 of 3, 82,095 stock markers, 1,067 s
+   seed 23: PASS drc 3 of 3, 85,191 stock markers, 1,369 s
+   seed 24: PASS drc 3 of 3, 82,300 stock markers, 1,321 s
+
+Each draw leaves the clips it ran on, so ``scripts/drc_windows.py`` reads each draw's windows
+(the box around its clip's vias) and counts the ECO's wire segments, vias and used cells that
+they cover: 158, 158, 119 and 119 of 537, and 277 together. The rest lie in windows that none
+of these draws chose.
