@@ -96,4 +96,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 95,oxb_top_eco,"first release 1.4 run: make signoff, sign-off of the ECO FAIL (17 passed): the patched sources and synthesis were not built yet; checks, own checks and ECO checks pass",,,,,,,,,,,2b8cee4,runs/top_signoff.rst
 96,oxb_tile,first release 1.4 run: signoff --release on the build of row 93 (SIGNOFF PASS),+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,2b8cee4,runs/tile_signoff.rst
 97,oxb_top_eco,"first release 1.4 run: signoff --release on the build of row 95 once the ECO checks had built its sources (31 passed, record failed on figures of the failed run: frozen 14/14, goals 8/8, faults 2/2, DRC 0); oxb_top's --release stopped",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,53.67,2b8cee4,runs/top_signoff.rst
-98,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seeds 21 to 24 on the checkout's GDS (equal to the release run's), each pass on 130 of 648 windows, covering 277 of the ECO's 537 shapes together (make eco-drc-windows); seed 25 stopped",,,,,,,0,,,,,2b8cee4,runs/top_signoff.rst
+98,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seeds 21 to 26 on the checkout's GDS (equal to the release runs'), each pass on 130 of 648 windows, covering 462 of the ECO's 537 shapes together (make eco-drc-windows)",,,,,,,0,,,,,2b8cee4,runs/top_signoff.rst

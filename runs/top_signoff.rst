@@ -451,8 +451,10 @@ has the release run's SHA-256), each on 130 of 648 windows, all passing::
    seed 22: PASS drc 3 of 3, 82,095 stock markers, 1,067 s
    seed 23: PASS drc 3 of 3, 85,191 stock markers, 1,369 s
    seed 24: PASS drc 3 of 3, 82,300 stock markers, 1,321 s
+   seed 25: PASS drc 3 of 3, 80,453 stock markers, 1,452 s
+   seed 26: PASS drc 3 of 3, 82,987 stock markers, 1,588 s
 
 Each draw leaves the clips it ran on, so ``scripts/drc_windows.py`` reads each draw's windows
 (the box around its clip's vias) and counts the ECO's wire segments, vias and used cells that
-they cover: 158, 158, 119 and 119 of 537, and 277 together. The rest lie in windows that none
-of these draws chose.
+they cover: 158, 158, 119, 119, 158 and 316 of 537, and 462 together. The other 75 are
+segments that reach beyond the drawn windows, most between x 20 and 30 um and y 10 and 20 um.

@@ -312,11 +312,11 @@ Release 1.4 (the metal-only ECO)
 - Sign-off's DRC runs on 130 of the top's 648 windows a draw. The windows
   of each draw can be read from the clips it leaves, so
   `make eco-drc-windows` counts the ECO's wire segments, vias and used
-  cells that the draws' windows cover. Four draws of the ECO's GDS (seeds 21
-  to 24, each passing) cover 277 of its 537 shapes; the rest lie in
-  windows that none of these draws, nor the four of release 1.3, chose
-  (along the die's south edge at x 0 to 19 um and 29 to 50 um, and around
-  `spare_m1`). A fifth draw (seed 25) was stopped unfinished to free the
+  cells that the draws' windows cover. Six draws of the ECO's GDS (seeds 21
+  to 26, each passing) cover 462 of its 537 shapes; the other 75 are
+  segments that reach beyond the drawn windows, most between x 20 and 30 um
+  and y 10 and 20 um (the new enable and ready nets) and a few around
+  x 40 um at the die's south edge. Further draws were left out to keep the
   machine for the release run.
 - The patch used the ring corner's two spare modules (`spare_m0`'s only OR2,
   `spare_m1`'s AND2, OR2 and AO32), so the next change there has no
