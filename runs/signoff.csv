@@ -30,16 +30,16 @@ oxb_top,wire_length_um,1.33402e+06
 oxb_top_eco,bench_cycles,7148
 oxb_top_eco,bench_latency_data_to_psum,11
 oxb_top_eco,bench_sustained_pct,98.7
-oxb_top_eco,cell_area_um2,9567.8
+oxb_top_eco,cell_area_um2,9674.31
 oxb_top_eco,core_area_um2,61571.6
 oxb_top_eco,die_area_um2,62714.3
 oxb_top_eco,excepted_endpoints,336
 oxb_top_eco,exceptions,14
-oxb_top_eco,hold_slack_ns,0.011356
+oxb_top_eco,hold_slack_ns,0.003984
 oxb_top_eco,max_delays_ns,0.741
 oxb_top_eco,period_ns,0.741
-oxb_top_eco,power_mw,113.765
-oxb_top_eco,setup_slack_ns,0.027969
-oxb_top_eco,synth_cells,37671
-oxb_top_eco,timed_endpoints,74100
-oxb_top_eco,wire_length_um,1.34857e+06
+oxb_top_eco,power_mw,113.57
+oxb_top_eco,setup_slack_ns,0.039648
+oxb_top_eco,synth_cells,37445
+oxb_top_eco,timed_endpoints,74160
+oxb_top_eco,wire_length_um,1.33428e+06
