@@ -97,3 +97,10 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 96,oxb_tile,first release 1.4 run: signoff --release on the build of row 93 (SIGNOFF PASS),+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,2b8cee4,runs/tile_signoff.rst
 97,oxb_top_eco,"first release 1.4 run: signoff --release on the build of row 95 once the ECO checks had built its sources (31 passed, record failed on figures of the failed run: frozen 14/14, goals 8/8, faults 2/2, DRC 0); oxb_top's --release stopped",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,53.67,2b8cee4,runs/top_signoff.rst
 98,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seeds 21 to 26 on the checkout's GDS (equal to the release runs'), each pass on 130 of 648 windows, covering 462 of the ECO's 537 shapes together (make eco-drc-windows)",,,,,,,0,,,,,2b8cee4,runs/top_signoff.rst
+99,oxb_tile,"release 1.4 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone of 142cd53 (112 min 40 s beside other runs, SIGNOFF PASS, 28 passed)",+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,142cd53,runs/tile_signoff.rst
+100,oxb_top,"release 1.4 run: make signoff, release 1.3's top rebuilt, DEF hash e1747bd3 as recorded (SIGNOFF PASS, 31 passed)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),58408,1.77,53.67,142cd53,runs/top_signoff.rst
+101,oxb_top_eco,"release 1.4 run: make signoff, the metal-only ECO (SIGNOFF PASS, 31 passed: frozen 14/14, goals 8/8 with 0 cells added, removed, moved, resized and 18 nets rerouted, faults 2/2, whole block 113.57 mW); checks, own checks and ECO checks pass",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,53.67,142cd53,runs/top_signoff.rst
+102,oxb_tile,release 1.4 run: signoff --release on the build of row 99 (SIGNOFF PASS 29 passed),+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,142cd53,runs/tile_signoff.rst
+103,oxb_top,"release 1.4 run: signoff --release on the build of row 100 (SIGNOFF PASS, 32 passed: frozen 7/7, faults 17/17, record 18/18)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),58408,1.77,53.67,142cd53,runs/top_signoff.rst
+104,oxb_top_eco,"release 1.4 run: signoff --release on the build of row 101 beside the tile's --release (FAIL: levels found no tile run while its folder was rewritten, so record saw 53.67 mW without the tiles)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,53.67,142cd53,runs/top_signoff.rst
+105,oxb_top_eco,"release 1.4 run: signoff --release on the build of row 101, alone (SIGNOFF PASS, 32 passed: frozen 14/14, goals 8/8, faults 2/2, record 18/18; 1,474 s)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,53.67,142cd53,runs/top_signoff.rst

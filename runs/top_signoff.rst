@@ -458,3 +458,32 @@ Each draw leaves the clips it ran on, so ``scripts/drc_windows.py`` reads each d
 (the box around its clip's vias) and counts the ECO's wire segments, vias and used cells that
 they cover: 158, 158, 119, 119, 158 and 316 of 537, and 462 together. The other 75 are
 segments that reach beyond the drawn windows, most between x 20 and 30 um and y 10 and 20 um.
+
+Release 1.4 run: clean checkout of ``142cd53`` (rows 99 to 105)
+---------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (112 minutes 40 seconds, with the top's
+``--release`` and two DRC draws on the machine in its last hour) ended SIGNOFF PASS at the three
+levels, and ``make checks``, the own checks and the ECO's checks passed::
+
+   SIGNOFF PASS oxb_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS oxb_top: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS oxb_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+   figures (oxb_top_eco): power_mw=113.57 setup_slack_ns=0.039648 hold_slack_ns=0.003984 timed_endpoints=74160
+   own-checks: PASS
+   eco-checks: PASS
+
+The script that wrapped it was stopped to start the top's ``--release`` early, so make's exit
+status was not kept; the log holds no make error. ``--release`` on that build::
+
+   SIGNOFF PASS oxb_tile: 29 passed (510 s)
+   SIGNOFF PASS oxb_top: 32 passed (58 min; frozen 7/7, faults 17/17, record 18/18)
+   SIGNOFF FAIL oxb_top_eco: 30 passed; failed: levels, record (beside the tile's --release)
+           fail oxb_tile: no run of its own has judged this GDS
+           fail power_mw: 53.671, recorded as 113.57 (within 2.27)
+   SIGNOFF PASS oxb_top_eco: 32 passed; not applicable: antenna, rebuilt (alone, 1,474 s)
+
+The first ``--release`` of the ECO ran beside the tile's, which empties and rewrites
+``build/signoff/oxb_tile``; the ECO's levels check then found no tile run, and without it the
+tiles' power was left out of the block's (53.67 mW), which failed the record. Run alone on the
+same build it passed every check, with frozen 14/14, goals 8/8, faults 2/2 and record 18/18.

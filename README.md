@@ -13,22 +13,28 @@ own clock writes the configuration. The design holds no SRAM.
 
 ![Routed top: twelve tiles north and south of the spine](doc/images/oxb_top_routed.png)
 
-**Release 1.4** makes one change to release 1.3, in the metal layers
-alone: no packet stops the configuration ring while a node's core is not
-ready. Its release run is under way on a fresh clone of commit `142cd53`
-with an empty build folder. The first release run, on commit `2b8cee4`
-(rows 93 to 97 of `runs/runs.csv`), built release 1.2's layout, release
-1.3's tile and top and the ECO in `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` (85 minutes 31 seconds), with SIGNOFF PASS at
-`oxb_tile` (28 passed) and `oxb_top` (31 passed) and `make checks`, the own
-checks and the ECO's checks passing. Its sign-off of `oxb_top_eco` failed,
-because the patched sources and their synthesis were not yet built when it
-ran (`142cd53` makes them part of `make eco`). `--release` on that build
-then passed at `oxb_tile` (29 passed), and at `oxb_top_eco` every check but
-`record` passed (31 passed: frozen 14 of 14, goals 8 of 8 with 0 cells
-added, removed, moved or resized and 18 nets rerouted, faults 2 of 2, DRC 0),
-the record holding figures of the failed run. The top's `--release` was
-stopped to give the machine to the second run.
+**Release 1.4** is commit `142cd53`. It makes one change to release 1.3,
+in the metal layers alone: no packet stops the configuration ring while a
+node's core is not ready. On a fresh clone of it with an empty build folder,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` (112 minutes 40 seconds,
+with other runs on the machine) built release 1.2's layout from its commit,
+release 1.3's tile and top (DEF hashes as recorded), the ECO on that top,
+the hand-off views of the three, and ran the whole sign-off command: SIGNOFF
+PASS at `oxb_tile` (28 passed), `oxb_top` (31 passed) and `oxb_top_eco` (31
+passed), with `make checks`, the own checks and the ECO's checks all
+passing. Its exit status was not kept, because the script around it was
+stopped to start the top's `--release` early; its log holds no make error.
+`signoff run signoff/NAME.toml --release` on that build then ended SIGNOFF
+PASS at `oxb_tile` (29 passed, 510 s) and `oxb_top` (32 passed: frozen 7 of
+7, faults 17 of 17, record 18 of 18; 58 minutes), and SIGNOFF PASS at `oxb_top_eco` (32 passed: frozen 14 of 14, goals 8 of 8, faults 2 of
+2, record 18 of 18; 24 minutes 34 seconds, run alone after a first
+`--release` beside the tile's had failed levels and record, because the
+tile's run folder was being rewritten as the ECO's run read it) (rows
+99 to 105 of `runs/runs.csv`, `runs/top_signoff.rst`, `runs/signoff.csv` as
+that run recorded it). A first release run on `2b8cee4` (rows 93 to 97)
+failed the ECO's sign-off inside `make signoff`, because the patched sources
+were not yet built; `142cd53` builds them in `make eco`. Later commits change
+only documents, run records and the pictures.
 
 ![Release 1.4's wires beside the ring node: used spares red, the rest of their modules orange, the 18 rerouted nets by layer](doc/images/oxb_top_eco_closeup.png)
 
@@ -87,7 +93,7 @@ How it was made (`runs/top_eco.rst`, `make eco`):
   reset) and `read_core_reset` (reads in a core reset are answered at once
   with `0xC1`). The shared reply check models the header's bit.
 
-The ECO's top in that run (sign-off, `--release` of `oxb_top_eco`): setup
+The ECO's top in the release run (sign-off of `oxb_top_eco`): setup
 +39.6 ps and hold +4.0 ps, as release 1.3; power 113.57 mW within 114;
 drop 1.12%; DRC 0 on the default draw. Flat over both levels (`make
 eco-layout-checks`): setup +28.9 ps, hold +3.6 ps; `clk` insertion 382.7 ps
@@ -409,8 +415,9 @@ ECO on the top with its start check, equivalence and fault, scan shift,
 spare check, GDS layer comparison, bench in the simulator, and sign-off's
 lock, design and frozen checks of the ECO. CI runs it through `.ci/run`,
 passed in 26 minutes 52 seconds (`make test` 1,612 s) on a clean checkout
-of the release commit `2b8cee4` with an empty HOME, while the release run
-shared the machine It leaves out the sign-off command's layout checks, the
+of `2b8cee4` with an empty HOME, while the first release run shared the
+machine (the release commit `142cd53` adds the patched sources to `make
+eco`) It leaves out the sign-off command's layout checks, the
 faults and the ECO's Verilator bench, which `make signoff` runs.
 
 The sign-off command's faults check puts each serious case of the design
@@ -435,7 +442,7 @@ its checks), `make eco-drc-draw SEED=N` and `make eco-drc-windows`, and
 both levels from scratch to GDS, makes the ECO, writes the hand-off views of
 the three, runs the sign-off command at `oxb_tile`, `oxb_top` and
 `oxb_top_eco`, then `make checks`, the own checks and the ECO's checks
-(86 minutes on 8 threads in the first release 1.4 run; pass `SIGNOFF_FLAGS=--record` to record the
+(86 minutes on 8 threads in the first release 1.4 run, 113 in the second beside other runs; pass `SIGNOFF_FLAGS=--record` to record the
 figures). A release then runs `signoff run signoff/NAME.toml --release` at
 the three. Further targets:
 `make port-check`, `make hold-report` (the top's hold cells by class and by
