@@ -152,26 +152,26 @@ Results
 
 The stage takes 37 s on 8 threads (row 78).
 
-============================== =================== =====================
-Figure                         ECO                 Goal or 1.1
-============================== =================== =====================
-ring node in the 1.1 netlist   114 registers, 14   
+============================== ==================== =====================
+Figure                         ECO                  Goal or 1.1
+============================== ==================== =====================
+ring node in the 1.1 netlist   114 registers, 14
                                clock gates, 185
                                cells in their cones
-compare points changed         30 of 21,664        
-cells added                    152                 at most 600
-cells removed                  82                  at most 300
-nets routed again              274                 at most 2,000
-fill cells taken out           843                 not counted by sign-off
-setup WNS (flow, slow corner)  +26.0 ps            +26.6 ps in 1.1 sign-off
-hold WNS (flow, fast corner)   +12.4 ps            +11.4 ps in 1.1 sign-off
-worst setup through new nets   +442.6 ps           cfg_q to out_data_q,
-                                                   741 ps bound
-worst hold through new nets    +32.3 ps            ring_out_ready to
-                                                   out_valid_q
-router violations              0                   
-scan chain 8                   114 flops, traced   114
-============================== =================== =====================
+compare points changed         30 of 21,664
+cells added                    152                  at most 600
+cells removed                  82                   at most 300
+nets routed again              274                  at most 2,000
+fill cells taken out           843                  not counted by sign-off
+setup WNS (flow, slow corner)  +26.0 ps             +26.6 ps in 1.1 sign-off
+hold WNS (flow, fast corner)   +12.4 ps             +11.4 ps in 1.1 sign-off
+worst setup through new nets   +442.6 ps            cfg_q to out_data_q,
+                                                    741 ps bound
+worst hold through new nets    +32.3 ps             ring_out_ready to
+                                                    out_valid_q
+router violations              0
+scan chain 8                   114 flops, traced    114
+============================== ==================== =====================
 
 Sign-off figures of the ECO's configuration are in ``runs/top_signoff.rst``
 (section Release 1.2 run): SIGNOFF PASS at ``--release``, setup +28.0 ps,
