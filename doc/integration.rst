@@ -398,7 +398,10 @@ What was not checked
 
 - The deck ran on the sample of windows that the sign-off command draws at
   its default seed, and in release 1.3 on four more seeds
-  (``runs/top_signoff.rst``). Windows outside those samples were not run.
+  (``runs/top_signoff.rst``). In release 1.4, draws of the ECO's GDS at
+  seeds 21, 27, 28 and 54 together covered every window that holds a shape
+  of the ECO (its wires, vias and used spares). Other windows outside those
+  samples were not run.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, extracted no devices, and did not look inside the tiles at the
   top.

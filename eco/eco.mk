@@ -243,3 +243,15 @@ eco-drc-windows: $(ECO)/final.def $(ECO_PATCH)/used.txt
 	@status=0; python3 scripts/drc_windows.py $(ECO)/final.def $(ECO)/route_nets.txt $(ECO_PATCH)/used.txt \
 	    $(ECO_DRC_DRAWS) $(POWER_LEFS) > $(ECO)/drc_windows.txt || status=$$?; \
 	grep -v '^open' $(ECO)/drc_windows.txt; exit $$status
+
+# Draws that together cover every shape of the ECO, each in a folder of its own, then the count
+# over those four alone. The seeds were chosen by the windows each draw read (runs/top_signoff.rst,
+# section DRC draws covering the ECO); a draw takes 18 to 30 minutes.
+ECO_DRC_SEEDS = 21 27 28 54
+.PHONY: eco-drc-cover
+eco-drc-cover: $(ECO)/final.gds
+	@status=0; for seed in $(ECO_DRC_SEEDS); do \
+	    $(MAKE) --no-print-directory eco-drc-draw SEED=$$seed || status=1; done; \
+	$(MAKE) --no-print-directory eco-drc-windows \
+	    ECO_DRC_DRAWS="$(foreach seed,$(ECO_DRC_SEEDS),$(BUILD)/signoff/oxb_top_eco.drc$(seed))" || status=1; \
+	exit $$status

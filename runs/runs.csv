@@ -50,14 +50,14 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 49,oxb_top,confirmation: release run (signoff --release) on the build of row 47,+21.7,0.0,+8.7 (fast),0.096,0,0,10019 (no taps),59145,2.7,,7ffb727,runs/top_signoff.rst
 50,oxb_top,"power baseline: release layout rebuilt from 0cadc4c, sign-off power check alone",,,,,,,,59145,,63.76,0cadc4c,runs/top_power.rst
 51,oxb_top,"trial: clock tree leaves aimed at 60 ps, gate copies of 16 (routed, extracted)",+10.8,0.0,+11.0 (fast),,0,,,61305,,62.78,0cadc4c + trial,runs/top_power.rst
-52,oxb_top,trial: row 51 with repair spending slack on area and power (routed, extracted),+8.2,0.0,+10.8 (fast),,0,,,61358,,62.96,0cadc4c + trial,runs/top_power.rst
-53,oxb_top,trial: weight store RTL (routed, extracted),+36.1,0.0,+11.2 (fast),,0,,,59346,,60.14,0cadc4c + RTL,runs/top_power.rst
-54,oxb_top,trial: row 53 with gate copies of 32 registers within 30 um (routed, extracted),+36.1,0.0,+11.6 (fast),,0,,,59116,,57.25,0cadc4c + RTL,runs/top_power.rst
-55,oxb_top,trial: row 54 with leaves aimed at 50 ps (routed, extracted),+37.1,0.0,+11.5 (fast),,0,,,57737,,55.88,0cadc4c + RTL,runs/top_power.rst
-56,oxb_top,trial: row 55 with gate copies of 64 registers within 40 um (routed, extracted),+21.9,0.0,+12.8 (fast),,0,,,57405,,54.80,0cadc4c + RTL,runs/top_power.rst
-57,oxb_top,trial: row 54 with leaves aimed at 70 ps (routed, extracted),+31.2,0.0,+9.5 (fast),,0,,,59342,,56.21,0cadc4c + RTL,runs/top_power.rst
-58,oxb_top,trial: row 56 with one weight register for all tiles (routed, extracted),+33.6,0.0,+10.9 (fast),,0,,,57675,,52.81,0cadc4c + RTL,runs/top_power.rst
-59,oxb_top,trial: row 56 with setup repair a few cells at a time (routed, extracted),+16.6,0.0,+7.6 (fast),,0,,,73201,,61.00,0cadc4c + trial,runs/top_power.rst
+52,oxb_top,"trial: row 51 with repair spending slack on area and power (routed, extracted)",+8.2,0.0,+10.8 (fast),,0,,,61358,,62.96,0cadc4c + trial,runs/top_power.rst
+53,oxb_top,"trial: weight store RTL (routed, extracted)",+36.1,0.0,+11.2 (fast),,0,,,59346,,60.14,0cadc4c + RTL,runs/top_power.rst
+54,oxb_top,"trial: row 53 with gate copies of 32 registers within 30 um (routed, extracted)",+36.1,0.0,+11.6 (fast),,0,,,59116,,57.25,0cadc4c + RTL,runs/top_power.rst
+55,oxb_top,"trial: row 54 with leaves aimed at 50 ps (routed, extracted)",+37.1,0.0,+11.5 (fast),,0,,,57737,,55.88,0cadc4c + RTL,runs/top_power.rst
+56,oxb_top,"trial: row 55 with gate copies of 64 registers within 40 um (routed, extracted)",+21.9,0.0,+12.8 (fast),,0,,,57405,,54.80,0cadc4c + RTL,runs/top_power.rst
+57,oxb_top,"trial: row 54 with leaves aimed at 70 ps (routed, extracted)",+31.2,0.0,+9.5 (fast),,0,,,59342,,56.21,0cadc4c + RTL,runs/top_power.rst
+58,oxb_top,"trial: row 56 with one weight register for all tiles (routed, extracted)",+33.6,0.0,+10.9 (fast),,0,,,57675,,52.81,0cadc4c + RTL,runs/top_power.rst
+59,oxb_top,"trial: row 56 with setup repair a few cells at a time (routed, extracted)",+16.6,0.0,+7.6 (fast),,0,,,73201,,61.00,0cadc4c + trial,runs/top_power.rst
 60,oxb_top,"make signoff on the working build of 48ba555 (row 58 with the entry read defined): sign-off FAIL on drop (VDD 2.04%) and clock slew (82.3 ps at TT, 3,868 pins over 60), whole block 113.45 mW",+24.0,0.0,+9.0 (fast),,0,,,,,53.32,48ba555,runs/top_power.rst
 61,oxb_tile,"trial: tile leaves aimed at 50 ps (tile power 5.01 to 5.29 mW, taken out)",+27.0,0.0,+9.3 (fast),,0,,,9617,,,48ba555 + trial,runs/top_power.rst
 62,oxb_top,"trial: row 60 with the input-port registers' gates in copies of 16 within 20 um (routed, extracted)",+30.2,0.0,+9.0 (fast),,0,,,56153,,52.75,fd22d04,runs/top_power.rst
@@ -96,7 +96,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 95,oxb_top_eco,"first release 1.4 run: make signoff, sign-off of the ECO FAIL (17 passed): the patched sources and synthesis were not built yet; checks, own checks and ECO checks pass",,,,,,,,,,,2b8cee4,runs/top_signoff.rst
 96,oxb_tile,first release 1.4 run: signoff --release on the build of row 93 (SIGNOFF PASS),+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,2b8cee4,runs/tile_signoff.rst
 97,oxb_top_eco,"first release 1.4 run: signoff --release on the build of row 95 once the ECO checks had built its sources (31 passed, record failed on figures of the failed run: frozen 14/14, goals 8/8, faults 2/2, DRC 0); oxb_top's --release stopped",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,53.67,2b8cee4,runs/top_signoff.rst
-98,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seeds 21 to 26 on the checkout's GDS (equal to the release runs'), each pass on 130 of 648 windows, covering 462 of the ECO's 537 shapes together (make eco-drc-windows)",,,,,,,0,,,,,2b8cee4,runs/top_signoff.rst
+98,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seeds 21 to 26 on the checkout's GDS (equal to the release runs'), each pass on 130 of 648 windows, covering 462 of the ECO's 537 shapes together (make eco-drc-windows)",,,,,,0,,,,,2b8cee4,runs/top_signoff.rst
 99,oxb_tile,"release 1.4 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone of 142cd53 (112 min 40 s beside other runs, SIGNOFF PASS, 28 passed)",+32.1,0.0,+8.6 (fast),,0,0,1448.9 (no taps),9584,9.57,,142cd53,runs/tile_signoff.rst
 100,oxb_top,"release 1.4 run: make signoff, release 1.3's top rebuilt, DEF hash e1747bd3 as recorded (SIGNOFF PASS, 31 passed)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),58408,1.77,53.67,142cd53,runs/top_signoff.rst
 101,oxb_top_eco,"release 1.4 run: make signoff, the metal-only ECO (SIGNOFF PASS, 31 passed: frozen 14/14, goals 8/8 with 0 cells added, removed, moved, resized and 18 nets rerouted, faults 2/2, whole block 113.57 mW); checks, own checks and ECO checks pass",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,53.67,142cd53,runs/top_signoff.rst
@@ -104,3 +104,8 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 103,oxb_top,"release 1.4 run: signoff --release on the build of row 100 (SIGNOFF PASS, 32 passed: frozen 7/7, faults 17/17, record 18/18)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),58408,1.77,53.67,142cd53,runs/top_signoff.rst
 104,oxb_top_eco,"release 1.4 run: signoff --release on the build of row 101 beside the tile's --release (FAIL: levels found no tile run while its folder was rewritten, so record saw 53.67 mW without the tiles)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,53.67,142cd53,runs/top_signoff.rst
 105,oxb_top_eco,"release 1.4 run: signoff --release on the build of row 101, alone (SIGNOFF PASS, 32 passed: frozen 14/14, goals 8/8, faults 2/2, record 18/18; 1,474 s)",+39.6,0.0,+4.0 (fast),,0,0,9674.3 (no taps),,,53.67,142cd53,runs/top_signoff.rst
+106,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seed 27 on the checkout's build (ECO GDS SHA-256 51dc9403), pass on 130 of 648 windows (83,086 stock markers, 1,266 s)",,,,,,0,,,,,5c491d7,runs/top_signoff.rst
+107,oxb_top_eco,"release 1.4 ECO: seeds 21 to 26 and 28 to 53 started and stopped once their clips were written, their windows read (scripts/drc_windows.py); no DRC result",,,,,,,,,,,5c491d7,runs/top_signoff.rst
+108,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seed 28, pass (81,962 stock markers, 1,243 s)",,,,,,0,,,,,5c491d7,runs/top_signoff.rst
+109,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seed 21 again, pass (84,210 stock markers as in row 98, 1,373 s)",,,,,,0,,,,,5c491d7,runs/top_signoff.rst
+110,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seed 54 on 2 threads, pass (78,769 stock markers, 2,472 s); with seeds 21, 27 and 28 its windows cover all 537 of the ECO's shapes (make eco-drc-windows)",,,,,,0,,,,,5c491d7,runs/top_signoff.rst

@@ -487,3 +487,36 @@ The first ``--release`` of the ECO ran beside the tile's, which empties and rewr
 ``build/signoff/oxb_tile``; the ECO's levels check then found no tile run, and without it the
 tiles' power was left out of the block's (53.67 mW), which failed the record. Run alone on the
 same build it passed every check, with frozen 14/14, goals 8/8, faults 2/2 and record 18/18.
+
+DRC draws covering the ECO (rows 106 to 110)
+--------------------------------------------
+
+The checkout's build of ``5c491d7`` (release 1.3's top DEF with the recorded SHA-256 e1747bd3;
+the ECO's GDS SHA-256 51dc9403a58d...) was drawn again. The clips of a draw are all written in
+its first five minutes, so each seed's windows were read from them (``scripts/drc_windows.py``)
+before the draw went on. The ECO's 537 shapes lie in seven of the 648 windows (x 10 to 43 um,
+y 2.6 to 14 um, at the die's south edge). Of seeds 21 to 54, only 27 drew the window at x 29 to
+39 um, y 0 to 10 um, and only 54 the one at x 39 to 49 um beside it. Seeds 21 to 26 and 28 to 53
+were started and stopped once their windows were known, so their DRC did not run to the end
+(seeds 21 to 26 had passed whole in row 98). Seed 21 (window x 10 to 20 um, y 10 to 20 um) was
+then run again whole, and so was seed 28, which holds the window at x 20 to 30 um,
+y 10 to 20 um (so do 32, 35, 38, 41, 44, 45, 47, 48, 50, 52 and 53; the script that read the
+windows stopped 28, 32 and 35 by an error in its list of windows already covered). Seeds 21, 27,
+28 and 54 ran whole, each in its own folder::
+
+   seed 21: PASS drc 3 of 3, 84,210 stock markers, 1,373 s (row 98 had the same count)
+   seed 27: PASS drc 3 of 3, 83,086 stock markers, 1,266 s
+   seed 28: PASS drc 3 of 3, 81,962 stock markers, 1,243 s
+   seed 54: PASS drc 3 of 3, 78,769 stock markers, 2,472 s (on 2 threads)
+
+``make eco-drc-windows`` over those four folders::
+
+   draw  build/signoff/oxb_top_eco.drc21: 130 windows, 158 of 537 ECO shapes inside them
+   draw  build/signoff/oxb_top_eco.drc27: 130 windows, 165 of 537 ECO shapes inside them
+   draw  build/signoff/oxb_top_eco.drc28: 130 windows, 341 of 537 ECO shapes inside them
+   draw  build/signoff/oxb_top_eco.drc54: 130 windows, 35 of 537 ECO shapes inside them
+   drc-windows: PASS, 537 of 537 ECO shapes in drawn windows
+
+Every wire segment, via and used cell of the ECO has thus been in a window that sign-off's DRC
+checked. ``make eco-drc-cover`` runs the four draws and the count again. This covers only the
+ECO's own shapes; the rest of the top is checked on each draw's 130 windows as before.

@@ -34,7 +34,8 @@ tile's run folder was being rewritten as the ECO's run read it) (rows
 that run recorded it). A first release run on `2b8cee4` (rows 93 to 97)
 failed the ECO's sign-off inside `make signoff`, because the patched sources
 were not yet built; `142cd53` builds them in `make eco`. Later commits change
-only documents, run records and the pictures.
+only documents, run records, the pictures, CI's script (`.ci/run`) and the
+ECO's DRC draw targets.
 
 ![Release 1.4's wires beside the ring node: used spares red, the rest of their modules orange, the 18 rerouted nets by layer](doc/images/oxb_top_eco_closeup.png)
 
@@ -315,15 +316,15 @@ each with its figure and where it is recorded.
 
 Release 1.4 (the metal-only ECO)
 
-- Sign-off's DRC runs on 130 of the top's 648 windows a draw. The windows
-  of each draw can be read from the clips it leaves, so
-  `make eco-drc-windows` counts the ECO's wire segments, vias and used
-  cells that the draws' windows cover. Six draws of the ECO's GDS (seeds 21
-  to 26, each passing) cover 462 of its 537 shapes; the other 75 are
-  segments that reach beyond the drawn windows, most between x 20 and 30 um
-  and y 10 and 20 um (the new enable and ready nets) and a few around
-  x 40 um at the die's south edge. Further draws were left out to keep the
-  machine for the release run.
+- Sign-off's DRC runs on 130 of the top's 648 windows a draw, so one draw
+  of the ECO's GDS checks only part of its change. The windows of each draw
+  can be read from the clips it leaves: four whole draws (seeds 21, 27, 28
+  and 54, each passing) cover all 537 of the ECO's wire segments, vias and
+  used cells (`make eco-drc-cover`, rows 106 to 110 of `runs/runs.csv`,
+  `runs/top_signoff.rst`). The seeds were found by reading the windows of
+  35 draws, 30 of which were stopped once their windows were known. The
+  rest of the top is checked on each draw's windows only, as in every
+  release.
 - The patch used the ring corner's two spare modules (`spare_m0`'s only OR2,
   `spare_m1`'s AND2, OR2 and AO32), so the next change there has no
   complete module within 30 um: coverage counted on the unused spares is
@@ -414,11 +415,15 @@ against release 1.2, measures the operand latency, and builds release 1.4's
 ECO on the top with its start check, equivalence and fault, scan shift,
 spare check, GDS layer comparison, bench in the simulator, and sign-off's
 lock, design and frozen checks of the ECO. CI runs it through `.ci/run`,
-passed in 26 minutes 52 seconds (`make test` 1,612 s) on a clean checkout
-of `2b8cee4` with an empty HOME, while the first release run shared the
-machine (the release commit `142cd53` adds the patched sources to `make
-eco`) It leaves out the sign-off command's layout checks, the
-faults and the ECO's Verilator bench, which `make signoff` runs.
+which installs the Debian packages it calls when they are missing, keeps
+make's output in `build/ci_test.log` and ends by naming every make target
+that failed. CI failed once on `5c491d7` (exit status 2 after 1,374 s); the
+part of its output that was kept did not name the target, and the cause is
+not known. On clean checkouts on this machine `.ci/run` then passed on
+`5c491d7` with an empty HOME folder (`make test` 1,437 s) and on `0aed763`
+with HOME unset (1,465 s), each beside other runs. `make test` leaves out the
+sign-off command's layout checks, the faults and the ECO's Verilator bench,
+which `make signoff` runs.
 
 The sign-off command's faults check puts each serious case of the design
 review back into a copy of the design (`tests/faults/`, one patch each) and
@@ -437,7 +442,7 @@ channels, outline, Vt), `make reset-check`, `make equiv`, `make scan-sim`,
 `make fold-diff`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC and
 spare list of both levels in `build/handoff`, `doc/integration.rst`),
 `make own-checks`, `make eco` and `make eco-checks` (release 1.4's ECO and
-its checks), `make eco-drc-draw SEED=N` and `make eco-drc-windows`, and
+its checks), `make eco-drc-draw SEED=N`, `make eco-drc-windows` and `make eco-drc-cover`, and
 `make signoff`, which builds release 1.2's layout from its commit, rebuilds
 both levels from scratch to GDS, makes the ECO, writes the hand-off views of
 the three, runs the sign-off command at `oxb_tile`, `oxb_top` and
