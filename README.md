@@ -348,6 +348,10 @@ Release 1.4 (the metal-only ECO)
   where the 1.3 tests take 31 s.
 - Review cases 19 and 20 have no fault (the first is a rule against a
   design choice, the second concerns documents).
+- CI failed once on `5c491d7` (exit status 2 after 1,374 s), and the part of
+  its output that was kept named no target; the same commit passed `.ci/run`
+  on this machine. The cause is not known; `.ci/run` now names the failed
+  targets at its end (Building and testing).
 
 Kept from release 1.3
 
@@ -421,7 +425,9 @@ that failed. CI failed once on `5c491d7` (exit status 2 after 1,374 s); the
 part of its output that was kept did not name the target, and the cause is
 not known. On clean checkouts on this machine `.ci/run` then passed on
 `5c491d7` with an empty HOME folder (`make test` 1,437 s) and on `0aed763`
-with HOME unset (1,465 s), each beside other runs. `make test` leaves out the
+with HOME unset (1,465 s), each beside other runs, and on `13b7f81` with
+an empty HOME folder and MAKEFLAGS=-j4 in its environment (1,698 s, alone,
+with every step 15 to 35% slower than in the first of these runs). `make test` leaves out the
 sign-off command's layout checks, the faults and the ECO's Verilator bench,
 which `make signoff` runs.
 
