@@ -82,20 +82,22 @@ equiv-tile: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(call equiv_n
 # Spare cells: the RTL run is in mode replace, where the spare flops and gates are registers that
 # the reference lacks, and it proves the outputs whatever they hold. Its report only counts them,
 # so eqcheck open runs on the same job and names every register that it leaves without a partner.
-# The list comes out once the relation is built (about 12 s on the top), and the search after it
-# is cut short by the budget. equiv_spares.py then gives each spare flop and gate its verdict. A
+# The list comes out once the relation is built, after a time that depends on the machine: with
+# a budget of 40 s, 23 to 29 s at the top here, and never with the machine's share cut to a
+# third. equiv_open.py therefore tries the budgets of EQUIV_OPEN_BUDGETS in turn until one gets
+# the list, and ends each run at the summary line that follows the list. equiv_spares.py then
+# gives each spare flop and gate its verdict, and fails where no attempt got a list. A
 # spare that an ECO uses is given as a line 'SPARE_INSTANCE RTL_NAME' in EQUIV_SPARES_USED_<level>.
 # The layout run pairs the spares by name like every other register. Spare logic, ties and enable
 # inverters hold no state and are not named by eqcheck. The tile has no spare flop or gate, so its
 # count alone is checked.
-EQUIV_OPEN_BUDGET ?= 40
+EQUIV_OPEN_BUDGETS ?= 40,120,360
 EQUIV_SPARES_USED_oxb_top ?=
 
 # Spare registers of the RTL run in folder $(1) of level $(2), with spare list $(3) and used list $(4)
 define equiv_spares_run
 	@cd "$$(realpath -m $(1))" || exit 1; \
-	sed 's/^budget_wall_s:.*/budget_wall_s: $(EQUIV_OPEN_BUDGET)/' job.yaml > open.yaml; \
-	$(EQUIV) open --config open.yaml open_result > open.txt 2>&1; echo "exit $$?" >> open.txt
+	python3 $(abspath tools/equiv_open.py) open.txt job.yaml $(EQUIV_OPEN_BUDGETS) $(EQUIV)
 	python3 tools/equiv_spares.py $(1)/report.json $(3) --label $(2) --open $(1)/open.txt \
 	    --reference $(1)/in/ref.v $(if $(4),--used $(4)) > $(1)/spares.log; \
 	status=$$?; grep -v '^pass    ' $(1)/spares.log; exit $$status
@@ -117,7 +119,8 @@ equiv-fault: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(BUILD)/oxb_
 
 # Spare lists that must fail against the top's last RTL run: one spare flop left out, one spare
 # flop that the netlist lacks, and used spares that stand for a register the reference lacks or
-# for one that is paired already. Each must end in the summary's FAIL line.
+# for one that is paired already, and eqcheck open's output with its list taken out (as when no
+# budget got one). Each must end in the summary's FAIL line.
 SPARES_FAULT_DIR := $(EQUIV_DIR)/spares_fault
 SPARES_FAULT_FIRST_FLOP = $$(awk '$$1 == "cell" && $$8 == "flop" { print $$3; exit }' $(BUILD)/oxb_top/spares.txt)
 
@@ -126,7 +129,7 @@ define spares_fault
 	    --open $(EQUIV_DIR)/oxb_top/open.txt --reference $(EQUIV_DIR)/oxb_top/in/ref.v $(3) > $(SPARES_FAULT_DIR)/$(1).log; \
 	then echo "equiv-spares-fault: $(1) passed"; exit 1; fi; \
 	grep -q '^FAIL  spare registers $(1):' $(SPARES_FAULT_DIR)/$(1).log || { tail -5 $(SPARES_FAULT_DIR)/$(1).log; exit 1; }; \
-	echo "$(1): fails as it must"; grep '^FAIL    ' $(SPARES_FAULT_DIR)/$(1).log | cut -c1-150
+	echo "$(1): fails as it must"; grep '^FAIL    ' $(SPARES_FAULT_DIR)/$(1).log | head -4 | cut -c1-150
 endef
 
 equiv-spares-fault: tools/equiv_spares.py
@@ -143,6 +146,8 @@ equiv-spares-fault: tools/equiv_spares.py
 	$(call spares_fault,flop_absent,$(SPARES_FAULT_DIR)/flop_absent.txt,)
 	$(call spares_fault,used_absent,$(BUILD)/oxb_top/spares.txt,--used $(SPARES_FAULT_DIR)/used_absent.txt)
 	$(call spares_fault,used_paired,$(BUILD)/oxb_top/spares.txt,--used $(SPARES_FAULT_DIR)/used_paired.txt)
+	grep -v 'storage cells of' $(EQUIV_DIR)/oxb_top/open.txt > $(SPARES_FAULT_DIR)/open_no_list.txt
+	$(call spares_fault,open_no_list,$(BUILD)/oxb_top/spares.txt,--open $(SPARES_FAULT_DIR)/open_no_list.txt)
 
 # part of what CI runs
 test: equiv
@@ -190,8 +195,7 @@ eco-equiv: $(EQUIV_DIR)/netlists/oxb_top_eco.place.v $(ECO_EQUIV_NETLIST) $(BUIL
     tools/equiv_top.yaml tools/equiv_top_layout.yaml
 	$(call eco_equiv_rtl_run,$(ECO_EQUIV_DIR)/rtl,$(EQUIV_DIR)/netlists/oxb_top_eco.place.v,0)
 	@cd "$$(realpath -m $(ECO_EQUIV_DIR)/rtl)" || exit 1; \
-	sed 's/^budget_wall_s:.*/budget_wall_s: $(EQUIV_OPEN_BUDGET)/' job.yaml > open.yaml; \
-	$(EQUIV) open --config open.yaml open_result > open.txt 2>&1; echo "exit $$?" >> open.txt
+	python3 $(abspath tools/equiv_open.py) open.txt job.yaml $(EQUIV_OPEN_BUDGETS) $(EQUIV)
 	python3 tools/equiv_spares.py $(ECO_EQUIV_DIR)/rtl/report.json $(BUILD)/oxb_top/spares.txt --label oxb_top_eco \
 	    --open $(ECO_EQUIV_DIR)/rtl/open.txt --reference $(ECO_EQUIV_DIR)/rtl/in/ref.v \
 	    --used $(BUILD)/oxb_top_eco/patch/used.txt --renamed $(ECO_EQUIV_DIR)/rtl/in/net.v > $(ECO_EQUIV_DIR)/spares.log; \

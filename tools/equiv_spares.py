@@ -68,7 +68,9 @@ def read_open(path, absent=frozenset()):
     for line in open(path):
         line = line.strip()
         if line.startswith("exit "):
-            status = int(line.split()[1])
+            word = line.split()[1]
+            # equiv_open.py ends a run at the summary line that follows the list
+            status = word if word == "stopped" else int(word)
         match = OPEN_LIST.search(line)
         if not match:
             continue
@@ -81,8 +83,8 @@ def read_open(path, absent=frozenset()):
                 unpaired[match.group(1)].update(names)
     if status is None:
         problems.append("no exit line")
-    elif status not in (0, 1, 2):
-        problems.append("eqcheck open ended with exit %d" % status)
+    elif status not in (0, 1, 2, "stopped"):
+        problems.append("eqcheck open ended with exit %s" % status)
     return unpaired, lists, problems
 
 
