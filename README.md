@@ -350,8 +350,12 @@ Release 1.4 (the metal-only ECO)
   design choice, the second concerns documents).
 - CI failed once on `5c491d7` (exit status 2 after 1,374 s), and the part of
   its output that was kept named no target; the same commit passed `.ci/run`
-  on this machine. The cause is not known; `.ci/run` now names the failed
-  targets at its end (Building and testing).
+  on this machine. The cause is not known. One that fits was found: the
+  equivalence run that names the spare registers had a fixed 40 s budget,
+  and with a third of a core it ended without its list, which fails the
+  spare check of the top and of the ECO. It now retries with 120 and 360 s
+  (`tools/README.rst`). `.ci/run` now names the failed targets at its end
+  (Building and testing).
 
 Kept from release 1.3
 
