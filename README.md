@@ -429,9 +429,12 @@ that failed. CI failed once on `5c491d7` (exit status 2 after 1,374 s); the
 part of its output that was kept did not name the target, and the cause is
 not known. On clean checkouts on this machine `.ci/run` then passed on
 `5c491d7` with an empty HOME folder (`make test` 1,437 s) and on `0aed763`
-with HOME unset (1,465 s), each beside other runs, and on `13b7f81` with
+with HOME unset (1,465 s), each beside other runs, on `13b7f81` with
 an empty HOME folder and MAKEFLAGS=-j4 in its environment (1,698 s, alone,
-with every step 15 to 35% slower than in the first of these runs). `make test` leaves out the
+with every step 15 to 35% slower than in the first of these runs), and on
+`ed5a91f`, with the spare-naming run's retried budgets, with an empty HOME
+folder (1,664 s, alone; both spare-naming runs got their list after 23 s
+of the first budget). `make test` leaves out the
 sign-off command's layout checks, the faults and the ECO's Verilator bench,
 which `make signoff` runs.
 
