@@ -33,7 +33,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.741, "target_ns": 0.741},
+    {"port": "clk", "period_ns": 0.667, "target_ns": 0.667},
     {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -48,7 +48,7 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=core_reset_ring+commit_lost+held_read_core_reset+core_release_edges+ring_reset_lost+random",
       "+test=backpressure",
       "+test=depth+grant",
       "+test=core_reset",
