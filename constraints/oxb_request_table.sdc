@@ -1,6 +1,6 @@
 # oxb_request_table synthesized alone at the slow corner (ps, fF)
 
-set period 741
+set period 667
 
 # core clock
 create_clock -name clk -period $period [get_ports clk]

@@ -1,6 +1,7 @@
 # oxb_tile capture mode (ps, fF)
 
-set period 741
+# Functional period of the 1.5 GHz grade; every delay below is a share of it.
+set period 667
 
 # core clock
 create_clock -name clk -period $period [get_ports clk]
@@ -29,10 +30,12 @@ set core [at_mean_arrival clk]
 # Spine inputs
 # Every input is launched by a top register in the spine beside the tile: clock to output 45,
 # driver 35 and about 120 um of bus to the group's four tiles 60, plus 5% (150 ps at the slow
-# corner). The budget of 25% keeps 35 ps for the top. The fastest launch is 25 ps.
+# corner). The budget of 25% keeps 17 ps for the top. The fastest launch, clock to output of a
+# spine register at the fast corner, is taken as 3.4% of the period, the configuration's lower
+# input share (22.7 ps).
 set spine_inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max [expr {0.25 * $period}] $spine_inputs
-set_input_delay {*}$core -min 25 $spine_inputs
+set_input_delay {*}$core -min [expr {0.034 * $period}] $spine_inputs
 
 # Drain bus and scan outputs
 # drain_data is captured by a top register, up to 360 um away at the east end of the spine.

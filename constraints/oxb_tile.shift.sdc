@@ -1,6 +1,8 @@
 # oxb_tile scan shift mode (ps, fF)
 
 set period 10000
+# Functional period: the spine's fastest launch is a share of it in both modes.
+set func_period 667
 
 # core clock at the tester's rate
 create_clock -name clk -period $period [get_ports clk]
@@ -24,7 +26,7 @@ set core [at_mean_arrival clk]
 # Spine inputs
 set spine_inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max [expr {0.25 * $period}] $spine_inputs
-set_input_delay {*}$core -min 25 $spine_inputs
+set_input_delay {*}$core -min [expr {0.034 * $func_period}] $spine_inputs
 
 # Drain bus and scan outputs
 set_output_delay {*}$core -max [expr {0.50 * $period}] [all_outputs]

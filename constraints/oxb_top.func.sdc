@@ -1,6 +1,7 @@
 # oxb_top capture mode (ps, fF)
 
-set period 741
+# Functional period of the 1.5 GHz grade; every core delay below is a share of it.
+set period 667
 set ring_period 5000
 
 # core clock
@@ -57,12 +58,12 @@ set_input_delay {*}$core -min 0 $psum_in
 set_output_delay {*}$core -max [expr {0.50 * $period}] $psum_out
 set_output_delay {*}$core -min 0 $psum_out
 
-# Configuration ring, south-west corner
+# Configuration ring, south-west corner: half the ring period outside, the specification's 2.5 ns
 set ring_in [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
 set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$ring -max 2500 $ring_in
+set_input_delay {*}$ring -max [expr {0.50 * $ring_period}] $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
-set_output_delay {*}$ring -max 2500 $ring_out
+set_output_delay {*}$ring -max [expr {0.50 * $ring_period}] $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan, south-west corner (chain 8 belongs to the ring domain)

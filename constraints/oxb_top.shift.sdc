@@ -2,7 +2,11 @@
 
 set period 10000
 set ring_period 10000
-set crossing_bound 741
+# The resets and both crossings keep the functional mode's bound, one core period.
+set func_period 667
+set crossing_bound $func_period
+# The ring's ports keep their functional budget, half the 5 ns ring period.
+set ring_budget [expr {0.50 * 5000}]
 
 # core clock at the tester's rate
 create_clock -name clk -period $period [get_ports clk]
@@ -56,9 +60,9 @@ set_output_delay {*}$core -min 0 $psum_out
 # Configuration ring, south-west corner
 set ring_in [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
 set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$ring -max 2500 $ring_in
+set_input_delay {*}$ring -max $ring_budget $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
-set_output_delay {*}$ring -max 2500 $ring_out
+set_output_delay {*}$ring -max $ring_budget $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan, south-west corner (chain 8 belongs to the ring domain)
@@ -77,7 +81,7 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 # Resets
 set resets [get_ports {rst_n ring_rst_n}]
 # rst_n and ring_rst_n are asynchronous and enter only their reset synchronizers, which sit
-# beside the pins, so one core period (741 ps) bounds that wire.
+# beside the pins, so one core period bounds that wire.
 set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 
 # An asynchronous reset input has no hold relation to either clock.

@@ -8,7 +8,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.741, "target_ns": 0.741}
+    {"port": "clk", "period_ns": 0.667, "target_ns": 0.667}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {

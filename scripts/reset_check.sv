@@ -13,7 +13,7 @@ module reset_check_top;
   // settle, so it is judged from the later of that and the release.
   real reset_ns = 20.0;
   real check_ns = 300.0;
-  real period_ns = 0.741;
+  real period_ns = 0.667;
   localparam int SETTLE_CYCLES = 8;
 
   logic          clk = 1'b0;
@@ -232,7 +232,7 @@ module reset_check_tile;
   // which are unknown at power-up until one cycle into the tile's reset.
   int reset_cycles = 27;
   int check_cycles = 100;
-  real period_ns = 0.741;
+  real period_ns = 0.667;
 
   logic                  clk = 1'b0;
   logic                  rst_n = 1'bx;

@@ -1,7 +1,8 @@
 # Testbench runs, vectors from the reference model
 
 BENCH_DIR := build/bench
-BENCH_PERIOD := 0.741
+# The core clock period of the design file, which sign-off gives the bench too
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("designs/oxb_top.json"))["clocks"][0]["period_ns"])')
 TILE_TESTS := mac_random depth timing reset
 TOP_TESTS := workload random backpressure depth core_reset ring_reset commit grant latency skew_half reset_writes ring_race \
     read_registers read_unmapped read_pass reply_pass read_commit read_stream read_backpressure read_ring_reset read_core_reset
