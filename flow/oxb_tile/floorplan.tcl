@@ -1,30 +1,42 @@
-# oxb_tile floorplan: outline from the synthesized area, pins on the spine-facing edge
+# oxb_tile floorplan: release 1.3's outline and pins, on the spine-facing edge
 
 source flow/common.tcl
 open_stage netlist
 read_flow_constraints
 
-# Core sized so that the cells reach the final utilization after scan, tree and repair
+# Outline and pins of release 1.3's tile (flow/oxb_tile/outline.txt, written by
+# scripts/pin_places.tcl from that release's routed DEF). The tile keeps them whatever the
+# netlist's area: the top's floorplan, its tiles' places and both levels' frozen tables follow
+# from them (design review, case 21).
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_places {}
+set file [open flow/$design/outline.txt]
+foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    switch -- [lindex $line 0] {
+        die { set die_box [lrange $line 1 4] }
+        core { set core_box [lrange $line 1 4] }
+        default { lappend pin_places $line }
+    }
+}
+close $file
+if {![info exists die_box] || ![info exists core_box]} {
+    error "outline.txt gives no die or no core area"
+}
 set cell_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
 }
-set core_area [expr {$cell_area * $area_growth / $final_utilization}]
-set row_height 0.27
-set site_width 0.054
-set rows [expr {int(ceil(sqrt($core_area * $core_aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-lassign $core_margin bottom top left right
-set die_width [expr {$left + $core_width + $right}]
-set die_height [expr {$bottom + $core_height + $top}]
-puts [format "cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" $cell_area $core_width $core_height $die_width $die_height]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "cells %.1f um2 (%.1f%% of the core before scan, tree and repair), core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}] $core_width $core_height \
+    [expr {[lindex $die_box 2] - [lindex $die_box 0]}] [expr {[lindex $die_box 3] - [lindex $die_box 1]}]]
 
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $left $bottom [expr {$left + $core_width}] [expr {$bottom + $core_height}]]
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -32,8 +44,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # Pins
-# Bits go west to east in the committed order, spread evenly and alternating between the two
-# vertical layers, so that pins on one layer stand at least two tracks apart.
+# Each pin is drawn as listed (place_pin would round the centre of an odd width). The pins must
+# run west to east in the committed order of flow/oxb_tile/pin_order.txt, which the top's
+# wiring and the drain bus's bit order follow.
 set order {}
 set file [open flow/$design/pin_order.txt]
 foreach line [split [read $file] "\n"] {
@@ -42,29 +55,26 @@ foreach line [split [read $file] "\n"] {
     lappend order $line
 }
 close $file
-if {[llength $order] != [llength [[ord::get_db_block] getBTerms]]} {
-    error "pin_order.txt lists [llength $order] pins, the netlist has [llength [[ord::get_db_block] getBTerms]]"
+set ports [llength [$block getBTerms]]
+if {[llength $order] != $ports || [llength $pin_places] != $ports} {
+    error "pin_order.txt lists [llength $order] pins and outline.txt [llength $pin_places], the netlist has $ports"
 }
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# A pin is as wide as its layer's narrowest wire. On M3 any other width breaks the width table
-# (0.018, 0.09, ...) once the router's metal is judged without the pin shape.
-foreach layer $pin_layers {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    set tracks($layer) [[$block findTrackGrid $tech_layer] getGridX]
-    set pin_width($layer) [expr {[$tech_layer getWidth] / double($dbu)}]
+set centres [lmap place $pin_places { list [lindex $place 0] [expr {([lindex $place 2] + [lindex $place 4]) / 2.0}] }]
+set by_x [lmap centre [lsort -real -index 1 $centres] { lindex $centre 0 }]
+if {$by_x ne $order} {
+    error "outline.txt's pins do not run west to east in the order of pin_order.txt"
 }
-set edge_start [expr {$left + 0.5}]
-set pitch [expr {($core_width - 1.0) / ([llength $order] - 1)}]
-set index 0
-foreach pin $order {
-    set layer [lindex $pin_layers [expr {$index % 2}]]
-    set x [expr {round(($edge_start + $index * $pitch) * $dbu)}]
-    set track [lsearch -sorted -integer -bisect $tracks($layer) $x]
-    set x [expr {[lindex $tracks($layer) $track] / double($dbu)}]
-    place_pin -pin_name $pin -layer $layer -location [list $x [expr {$pin_depth / 2}]] -pin_size [list $pin_width($layer) $pin_depth]
-    incr index
+foreach place $pin_places {
+    lassign $place name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "outline.txt places $name, which the netlist does not have" }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
 }
 
 write_db $build/1_floorplan.odb

@@ -1,14 +1,9 @@
 # oxb_tile layout settings
 
-# floorplan
-set final_utilization 0.68
-set area_growth 1.243
-set core_aspect 1.45
-set core_margin {1.08 0.54 0.54 0.54}
+# floorplan (outline and pins from flow/oxb_tile/outline.txt)
 set signal_layers M2-M5
 set clock_layers M4-M5
 set pin_layers {M3 M5}
-set pin_depth 0.5
 
 # power grid
 set strap_width 0.12
