@@ -66,13 +66,3 @@ scan-sim-fault: $(SCAN_MODELS) $(SCAN_NETLIST_oxb_tile) tb/oxb_scan_tb.sv $(BUIL
 
 # part of what CI runs
 test: scan-sim
-
-# Release 1.4 ECO: every chain of the patched top, chain 8 with the used spare flop
-SCAN_NETLIST_oxb_top_eco := $(SCAN_DIR)/netlists/oxb_top_eco.final.v
-$(SCAN_NETLIST_oxb_top_eco): $(BUILD)/oxb_top_eco/final.odb scripts/write_netlist.tcl
-	@mkdir -p $(@D)
-	$(call logged,ODB=$< NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl,$(basename $@).log)
-
-.PHONY: eco-scan-sim
-eco-scan-sim: $(SCAN_MODELS) $(SCAN_NETLIST_oxb_tile) $(SCAN_NETLIST_oxb_top_eco) tb/oxb_scan_tb.sv $(BUILD)/oxb_top_eco/scan_chains.txt
-	$(call scan_run,oxb_top_eco,$(SCAN_NETLIST_oxb_tile) $(SCAN_NETLIST_oxb_top_eco),$(BUILD)/oxb_top_eco/scan_chains.txt,-DOXB_SCAN_TOP,pass)

@@ -1,5 +1,6 @@
 # Synthesis of one level at the slow corner
-# gatesyn tools/synth.tcl TOP SDC OUT FILE... (environment: THREADS, OC, BLACKBOXES, MACRO_LIBS)
+# gatesyn tools/synth.tcl TOP SDC OUT FILE... (environment: THREADS, OC, BLACKBOXES, MACRO_LIBS,
+# and the level's SLVT_PRICE and EFFORT)
 
 lassign $argv top sdc out
 set files [lrange $argv 3 end]
@@ -28,11 +29,15 @@ foreach box [split [string trim [expr {[info exists ::env(BLACKBOXES)] ? $::env(
 read_rtl {*}$read_args {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
-# SLVT costs a fifth more than LVT here, which keeps it near a tenth of the cells and leaves
-# room under the 28% cap for timing repair.
-set_layout_estimate -figures {leak_price 0.2}
+# The price of SLVT over LVT and the effort are the level's. At the top, SLVT costs a fifth more,
+# which keeps it near a tenth of the cells and leaves room under the 28% cap for timing repair.
+# The tile takes the tool's own price and a high effort, which builds the 667 ps MAC in less area
+# than release 1.3's netlist.
+set slvt_price [expr {[info exists ::env(SLVT_PRICE)] ? $::env(SLVT_PRICE) : 0.2}]
+set effort [expr {[info exists ::env(EFFORT)] ? $::env(EFFORT) : "medium"}]
+set_layout_estimate -figures [list leak_price $slvt_price]
 
-synthesize -stages $out/stages
+synthesize -effort $effort -stages $out/stages
 
 write_netlist $out/synth.v
 report_cell_usage > $out/cells.rpt

@@ -14,6 +14,8 @@ THREADS ?= 6
 
 # Synthesis: gatesyn runs tools/synth.tcl with the words TOP SDC OUT FILE...
 SYNTH_RUN = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+# A level's SLVT price and effort (tools/synth.tcl); other levels take the script's defaults
+SYNTH_SETTINGS_oxb_tile := SLVT_PRICE=0.04 EFFORT=high
 
 # Layout: laypnr runs the OpenROAD stage scripts under flow/ and stops at the first error
 PNR_RUN = THREADS=$(THREADS) $(PNR) -exit -no_splash -threads $(THREADS)
