@@ -38,8 +38,7 @@ help:
 	@echo "hand-off:   handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, in build/handoff)"
 	@echo "checks:     early check-floorplan checks hold-report equiv equiv-fault scan-sim scan-sim-fault"
 	@echo "            spares-check spares-check-fault start-check own-checks signoff-frozen"
-	@echo "releases:   start (release 1.2 built from its commit) fold-diff"
-	@echo "release 1.4: eco (the metal-only ECO on the 1.3 top) eco-checks eco-handoff eco-images eco-power-report"
+	@echo "releases:   start (release 1.3 built from its commit) start-check fold-diff"
 	@echo "power:      power-report (power by class, unit, net and bus at both levels, from sign-off's power runs)"
 	@echo "            test (what CI runs)"
 	@echo "            signoff (both levels from scratch to GDS, hand-off views, the sign-off command, checks)"
@@ -69,10 +68,10 @@ FLOW_COMMON := flow/platform.tcl flow/common.tcl tools/tools.mk
 
 # Synthesis
 $(TILE)/synth.sum: FORCE
-	$(call stamp,$(TILE_RTL) constraints/oxb_tile.func.sdc tools/synth.tcl $(FLOW_COMMON),OC=$(OC))
+	$(call stamp,$(TILE_RTL) constraints/oxb_tile.func.sdc tools/synth.tcl $(FLOW_COMMON),OC=$(OC) $(SYNTH_SETTINGS_oxb_tile))
 
 $(TILE)/synth.v: $(TILE)/synth.sum
-	$(call logged,OC=$(OC) $(SYNTH_RUN) oxb_tile constraints/oxb_tile.func.sdc $(TILE) $(TILE_RTL),$(TILE)/synth.log)
+	$(call logged,OC=$(OC) $(SYNTH_SETTINGS_oxb_tile) $(SYNTH_RUN) oxb_tile constraints/oxb_tile.func.sdc $(TILE) $(TILE_RTL),$(TILE)/synth.log)
 
 $(TOP)/synth.sum: FORCE
 	$(call stamp,$(TOP_RTL) constraints/oxb_top.func.sdc tools/synth.tcl $(FLOW_COMMON),OC=$(OC))
@@ -176,19 +175,17 @@ test: port-check signoff-bench-tile signoff-bench-top place-tile ci-route-tile p
 
 ci: test
 
-# Release 1.2's layout built from its commit (the frozen tables' start), both levels rebuilt to
-# GDS with spares, release 1.4's ECO on the top, the hand-off views of the three, every check of
-# the sign-off command at the three
+# Release 1.3's layout built from its commit (the frozen tables' start), both levels rebuilt to
+# GDS with spares, the hand-off views, every check of the sign-off command at both levels
 # (SIGNOFF_FLAGS=--record records their figures), then the project's own checks. All run even
 # when one fails, and the target fails if any did; SIGNOFF OPEN passes here, and only SIGNOFF
 # PASS is signed off.
 SIGNOFF_FLAGS ?=
-signoff: start route-tile views-tile route-top handoff eco eco-handoff eco-images
+signoff: start route-tile views-tile route-top handoff images
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_tile.toml || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_top.toml || status=1; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/oxb_top_eco.toml || status=1; \
-	$(MAKE) --no-print-directory checks own-checks eco-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks own-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # The project's checks beside sign-off, each seen to fail on a bad input by its -fault target
@@ -203,7 +200,7 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
-# Sign-off's frozen check of both levels against release 1.2's layout, as CI runs it
+# Sign-off's frozen check of both levels against release 1.3's layout, as CI runs it
 .PHONY: signoff-frozen
 signoff-frozen: start route-tile route-top
 	$(SIGNOFF_RUN) signoff/oxb_tile.toml --only frozen --out $(BUILD)/signoff/oxb_tile.frozen
@@ -213,4 +210,3 @@ test: start-check route-tile route-top spares-check spares-check-fault signoff-f
 
 # Earlier releases, built from their own commits
 include scripts/start.mk
--include eco/eco.mk

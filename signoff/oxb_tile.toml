@@ -28,10 +28,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Release 1.3 lays the tile out again with spare cells. Its start is release 1.2's tile (release
-# 1.1's, unchanged there), built from commit 54617ba by make start, and the top's footprint of it
-# must not change.
+# Release 2.0 lays the tile out again at 667 ps in release 1.3's outline and pins. Its start is
+# release 1.3's tile, built from commit a8294f6 by make start.
 [frozen]
-start = "build/start_1.2/build/oxb_tile/final.def"
+start = "build/start_1.3/build/oxb_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the base-layer re-layout keeps the tile's outline and pins, so that the top's floorplan and the tile's neighbours stay as in release 1.2"
+reason = "the top's floorplan and the tiles' places stay as in release 1.3, so the tile keeps its outline and pins"
