@@ -57,3 +57,25 @@ proc repair_hold {margin} {
         set_dont_use $hold_cells
     }
 }
+
+# Setup repair
+# A level that sets setup_vt_swap_first swaps thresholds in place before any other move, since
+# its area is fixed. Then come moves in the cells' own Vt, and SLVT only where paths still fail.
+# area_recovery (percent of paths) gives the slack left over the margin back as smaller cells.
+proc repair_setup {margin} {
+    global setup_vt_swap_first area_recovery
+    if {[info exists setup_vt_swap_first] && $setup_vt_swap_first} {
+        set_opt_config -keep_sizing_vt 0
+        repair_timing -setup -setup_margin $margin -sequence vt_swap
+    }
+    set_opt_config -keep_sizing_vt 1
+    repair_timing -setup -setup_margin $margin
+    if {[sta::worst_slack_cmd max] < 0} {
+        set_opt_config -keep_sizing_vt 0
+        repair_timing -setup -setup_margin $margin
+        set_opt_config -keep_sizing_vt 1
+    }
+    if {[info exists area_recovery] && $area_recovery > 0} {
+        repair_timing -recover_power $area_recovery -setup_margin $margin
+    }
+}

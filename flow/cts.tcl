@@ -59,14 +59,8 @@ estimate_parasitics -placement
 # Repair
 # Setup in LVT first, and with SLVT only where a path still fails.
 repair_design
-set_opt_config -keep_sizing_vt 1
-repair_timing -setup -setup_margin $setup_margin
-if {[sta::worst_slack_scene [lindex [get_scenes slow] 0] max] < 0} {
-    set_opt_config -keep_sizing_vt 0
-    repair_timing -setup -setup_margin $setup_margin
-    set_opt_config -keep_sizing_vt 1
-}
-repair_timing -hold -hold_margin $hold_margin
+repair_setup $setup_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -24,14 +24,11 @@ repair_design
 detailed_placement
 improve_placement
 
-# Setup repair in LVT first, and with SLVT only where paths still fail. A repair with Vt free
-# sizes every cell for slack, which took the tile from 10% to 27% SLVT with no path failing.
-# The placement is improved before the repair, because improving it after cost the top 18 ps.
-repair_timing -setup
-if {[sta::worst_slack_cmd max] < 0} {
-    set_opt_config -keep_sizing_vt 0
-    repair_timing -setup
-}
+# Setup repair in the cells' own Vt first, and with SLVT only where paths still fail (repair_setup).
+# A repair with Vt free sizes every cell for slack, which took the tile from 10% to 27% SLVT with
+# no path failing. The placement is improved before the repair, because improving it after cost
+# the top 18 ps.
+repair_setup 0
 detailed_placement
 check_placement
 

@@ -28,13 +28,8 @@ global_route -congestion_report_file $build/8_congestion.rpt -congestion_iterati
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-if {[sta::worst_slack_scene $slow max] < 0} {
-    set_opt_config -keep_sizing_vt 0
-    repair_timing -setup -setup_margin $setup_margin
-    set_opt_config -keep_sizing_vt 1
-}
-repair_timing -hold -hold_margin $hold_margin
+repair_setup $setup_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

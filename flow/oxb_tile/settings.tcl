@@ -24,8 +24,13 @@ set cts_gate_buffer BUFx4_ASAP7_75t_L
 set cts_gate_buffer_below 24
 
 # timing repair after the tree (ps)
-set setup_margin 10
+set setup_margin 15
 set hold_margin 10
+# The outline and cell area are release 1.3's, so slack comes from Vt swaps first.
+set setup_vt_swap_first 1
+set area_recovery 0
+# Delay cells for hold give 12 to 34 ps a cell, so hold costs less of the fixed area than BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # spare cells
 # Logic gates and ties only, so that no chain link or clock load is added, in five modules at
