@@ -1,5 +1,6 @@
 # SLVT share of cells in each level and over the whole block
-# openroad -exit scripts/check_vt.tcl (environment: TILE_DEF, TOP_DEF, TILE_LEF, SLVT_MAX)
+# openroad -exit scripts/check_vt.tcl (environment: TILE_DEF, TOP_DEF, TILE_LEF, SLVT_MAX for the
+# block, TILE_SLVT_MAX and TOP_SLVT_MAX for the levels)
 
 source scripts/check_common.tcl
 set check_name check-vt
@@ -38,7 +39,11 @@ proc count_vt {def} {
     return [list $cells $slvt $tiles]
 }
 
+# Budgets by level (doc/plan.rst, Speed grade): the tile may take more than the block's share,
+# so long as the block stays within it.
 set limit [env_or SLVT_MAX 28.0]
+set level_limit(oxb_tile) [env_or TILE_SLVT_MAX $limit]
+set level_limit(oxb_top) [env_or TOP_SLVT_MAX $limit]
 lassign [count_vt $tile_def] tile_cells tile_slvt
 lassign [count_vt $top_def] top_cells top_slvt tiles
 
@@ -48,7 +53,7 @@ proc share {slvt cells} {
 
 foreach {name cells slvt} [list oxb_tile $tile_cells $tile_slvt oxb_top $top_cells $top_slvt] {
     set pct [share $slvt $cells]
-    item "slvt_$name" [expr {$cells > 0 && $pct <= $limit}] [format "%.2f %% of %d" $pct $cells] "$limit %"
+    item "slvt_$name" [expr {$cells > 0 && $pct <= $level_limit($name)}] [format "%.2f %% of %d" $pct $cells] "$level_limit($name) %"
 }
 
 # The whole block counts every copy of the tile.

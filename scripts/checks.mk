@@ -130,8 +130,23 @@ check-channels:
 check-outline:
 	$(call check_one,$(CHECK_LAYOUT_ENV) $(CHECK_LAYOUT_RUN) scripts/check_outline.tcl,$(CHECK_OUT)/check-outline.log)
 
+# SLVT budgets of the 667 ps grade by level, and the block's 28%
+CHECK_VT_BUDGETS := SLVT_MAX=28.0 TILE_SLVT_MAX=38.0 TOP_SLVT_MAX=5.0
+
 check-vt:
-	$(call check_one,$(CHECK_LAYOUT_ENV) $(CHECK_LAYOUT_RUN) scripts/check_vt.tcl,$(CHECK_OUT)/check-vt.log)
+	$(call check_one,$(CHECK_LAYOUT_ENV) $(CHECK_VT_BUDGETS) $(CHECK_LAYOUT_RUN) scripts/check_vt.tcl,$(CHECK_OUT)/check-vt.log)
+
+# Worst path of each class, flat, in capture at both corners. A record for runs/, with no limit.
+.PHONY: path-classes
+path-classes: $(CHECK_FLAT_INPUTS)
+	@for corner in slow fast; do \
+	    $(MAKE) --no-print-directory path-classes-one CHECK_CORNER=$$corner || exit 1; \
+	    cat $(CHECK_OUT)/path_classes_$$corner.txt; \
+	done
+
+.PHONY: path-classes-one
+path-classes-one:
+	$(call check_one,MODE=func CORNER=$(CHECK_CORNER) REPORT=$(CHECK_OUT)/path_classes_$(CHECK_CORNER).txt $(CHECK_FLAT_ENV) $(CHECK_TIMING_RUN) scripts/path_classes.tcl,$(CHECK_OUT)/path-classes-$(CHECK_CORNER).log)
 
 # Hold buffers of the top by the paths they delay, after the tree and after routing. A record for
 # runs/, with no limit.
