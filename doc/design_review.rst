@@ -11,13 +11,14 @@ before the RTL patch by a reviewer who had only the requirements and the
 specification. Each serious case also has a fault: a patch under
 ``tests/faults/`` that puts the failing behaviour back into a copy of the
 design, and the bench run or own check that must then fail (the
-``[[fault]]`` entries of the top's sign-off configuration, seventeen since
-release 1.3 folded the read-back into the RTL, run by the sign-off command's
-faults check). Rows 13 to 16 come from the review of the release 1.3 plan
+``[[fault]]`` entries of the top's sign-off configuration, run by the
+sign-off command's faults check). Rows 13 to 16 come from the review of the release 1.3 plan
 (the fold, and spare cells in a base-layer re-layout), and rows 17 to 20 from
 the review of the release 1.4 plan (no ring stop for a core that is not
-ready, as a metal-only ECO with the spare cells). The release 1.4 faults are
-in the ECO's own sign-off configuration. The model
+ready, as a metal-only ECO with the spare cells). Release 1.4 kept its faults
+in the ECO's own sign-off configuration. Release 2.0 folds its ring change
+into the RTL and moves them into the top's, which then holds eighteen faults
+(row 24). The model
 checks (``make model``) cover the request table's grant, merge and replay
 rules only, not the commit handshake. Top bench
 runs are named by their ``test=`` plusarg and tile bench runs by ``tile``
@@ -69,7 +70,8 @@ before it.
        seen when it leaves its own reset. A core reset returns the active
        configuration to its defaults and needs a fresh commit.
      - ``test=core_reset``, ``test=ring_reset``, ``test=commit``
-     - ``ring_reset_toggles``, ``commit_in_core_reset``
+     - ``ring_reset_toggles``, and ``commit_in_core_reset`` up to release
+       1.4 (row 2.2)
    * - 4
      - Back-to-back windows leave no moment with nothing in flight, so a
        new layer runs with the old row base. Without an acknowledge the ring
@@ -81,7 +83,8 @@ before it.
        request stage. The core acknowledges the copy, and the ring holds
        back shadow writes until then.
      - ``test=commit``
-     - ``writes_during_commit``
+     - ``writes_during_commit``, rebased in release 2.0 on the folded ring
+       node, where one hold term covers writes, commits and reads
    * - 5
      - The ring had no ready, so bytes sent during a ring reset and in the
        cycle after it were lost. Core ready registers were still high at the
@@ -150,11 +153,18 @@ before it.
        for good. A second commit sent while the first is pending flips the
        request back, and both are lost.
      - serious
-     - A core-ready indication crosses into the ring domain. The ring holds
-       back commit packets until the core is ready and while an earlier
-       commit is unacknowledged.
-     - ``test=core_reset``, ``test=commit``
-     - ``commit_in_core_reset``
+     - A core-ready indication crosses into the ring domain. Up to release
+       1.3 the ring held back commit packets until the core was ready. From
+       release 1.4 a commit for a core that is not ready is dropped, as the
+       interface specification says, and the reply header's low bit reports
+       it (row 17). A commit still waits while an earlier one is
+       unacknowledged.
+     - ``test=core_reset``, ``test=commit`` (a commit sent during a core
+       reset is dropped and sent again), ``test=commit_lost``
+     - none from release 2.0. ``commit_in_core_reset`` planted a commit
+       taken during a core reset, which release 1.4 drops on purpose, so it
+       was retired, and ``kept_set_on_ready`` (row 17) covers a drop that
+       goes unreported.
    * - 2.3
      - After a core reset in mid-layer the sequencer keeps sending the
        layer's remaining descriptors, which run on the default
@@ -244,7 +254,8 @@ before it.
      - Reads may be sent only on a ring whose nodes all handle ops 2 and 3
        as specified. Replies pass every node unchanged at any ``hop``.
      - ``test=reply_pass``, ``test=read_pass``
-     - ``reply_decremented``
+     - ``reply_decremented``, rebased in release 2.0 on the folded ring
+       node
    * - 3.2
      - A core reset discards a pending commit, which is never acknowledged,
        so a write or read held behind it reads as held for good, and a read
@@ -264,7 +275,7 @@ before it.
        ends, and the hold conditions are tested only while the header
        waits at the head.
      - ``test=read_commit``
-     - ``read_not_held``
+     - ``read_not_held``, rebased in release 2.0 on the folded ring node
    * - 3.4
      - The window of an undefined data byte was given in terms that no port
        shows.
@@ -384,3 +395,18 @@ before it.
        bench are patches in ``eco/``.
      - reading the documents
      - none
+   * - 24
+     - With release 1.4's ring change folded into the RTL, the fault patches
+       of rows 2.2, 3.1, 3.3 and 4 fail to apply in every hunk, so the
+       release sign-off fails its faults check. Row 2.2's fault also plants
+       what release 1.4 does on purpose.
+     - serious
+     - The faults of rows 3.1, 3.3 and 4 are rebased on the folded ring
+       node and plant the same defects. Row 2.2's fault is retired, because
+       a commit sent during a core reset is now dropped by rule and the
+       fault of row 17 covers a drop that goes unreported. The faults of
+       rows 17 and 18 move from the ECO's configuration into the top's.
+     - sign-off ``--only faults`` on the folded RTL: 18 of 18 faults caught,
+       and the unpatched bench 16 of 16
+     - none planted (a patch that no longer applies fails the faults check
+       by itself)

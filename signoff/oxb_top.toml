@@ -66,14 +66,16 @@ scheme = "qualified"
 from = ["u_ring.in_width_q", "u_ring.in_height_q", "u_ring.out_width_q", "u_ring.kernel_q", "u_ring.step_q", "u_ring.pad_q", "u_ring.groups_q", "u_ring.skew_q", "u_ring.row_base_q", "u_ring.row_pitch_q"]
 reason = "shadow configuration, copied in one core cycle behind the synchronized commit request"
 
-# A read waits at the ring's head until the synchronized acknowledge shows no commit pending and the
-# core ready, and the output register's clock gate opens only then, so the active configuration is
-# still while it is sampled. Only a core reset clears it meanwhile, which the interface specifies.
+# A read waits at the ring's head while the synchronized acknowledge shows a commit pending, and
+# the output register's clock gate opens only then, so the active configuration is still while it
+# is sampled. A read for a core that is not ready is answered at once: the configuration is then
+# held in reset or still, apart from the reset's first cycles, where the interface leaves the data
+# byte undefined.
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.cfg_q"]
 to = ["u_ring.out_data_q"]
-reason = "active configuration sampled for a read-back, behind the synchronized acknowledge and core-ready indication"
+reason = "active configuration sampled for a read-back, behind the synchronized acknowledge; undefined only in the core reset's window, as the interface specifies"
 
 [[crossing]]
 scheme = "reset"
@@ -93,18 +95,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the top's own flops join the tile chains after global placement"
 
-# The project's power goal on the workload, the twelve tiles by their own runs included
+# The project's power goal on the workload at 667 ps, the twelve tiles by their own runs included:
+# about release 1.4's energy a cycle (86.7 pJ against 84.1)
 [[goal]]
 figure = "power_mw"
-max = 114.0
+max = 130.0
 
-# Release 1.3 lays the top out again from the folded RTL with spare cells. Its start is release
-# 1.2's top (the read-back ECO), built from commit 54617ba by make start.
+# Release 2.0 lays the top out again at 667 ps. Its start is release 1.3's top, built from commit
+# a8294f6 by make start; release 1.4's metal-only change left these unchanged.
 [frozen]
-start = "build/start_1.2/build/oxb_top_eco/final.def"
+start = "build/start_1.3/build/oxb_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "the base-layer re-layout keeps the block's ports, pins, outline and upper power grid, which chip integration has placed around"
+reason = "the 1.5 GHz grade drops into the chip's floorplan where release 1.4 sits: ports, pins, outline and upper power grid as chip integration has placed around them"
 
 # Faults of the design review, one for each serious case
 
@@ -122,11 +125,6 @@ fails = "bench:run/test=depth+grant"
 [[fault]]
 patch = "tests/faults/ring_reset_toggles.patch"
 fails = "bench:run/test=ring_reset"
-
-# Row 2.2, a commit sent during a core reset is taken and lost
-[[fault]]
-patch = "tests/faults/commit_in_core_reset.patch"
-fails = "bench:run/test=core_reset"
 
 # Row 2.3, weights taken after a core reset before a flagged descriptor
 [[fault]]
@@ -200,3 +198,13 @@ fails = "bench:run/test=read_commit+read_stream+read_backpressure"
 [[fault]]
 patch = "tests/faults/reply_cut_in_core_reset.patch"
 fails = "bench:run/test=read_ring_reset+read_core_reset"
+
+# Row 17, the reply header's low bit cleared when the core becomes ready
+[[fault]]
+patch = "tests/faults/kept_set_on_ready.patch"
+fails = "bench:run/test=core_reset_ring+commit_lost+held_read_core_reset+core_release_edges+ring_reset_lost+random"
+
+# Row 18, a read for a core that is not ready still held, as in release 1.3
+[[fault]]
+patch = "tests/faults/read_held_in_core_reset.patch"
+fails = "bench:run/test=core_reset_ring+commit_lost+held_read_core_reset+core_release_edges+ring_reset_lost+random"
