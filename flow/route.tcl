@@ -29,7 +29,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_setup $setup_margin
-repair_hold $hold_margin
+# A level may aim hold higher here, since detailed routing takes some of it back.
+repair_hold [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
 detailed_placement
 check_placement
 global_route -end_incremental

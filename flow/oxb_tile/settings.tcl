@@ -26,6 +26,7 @@ set cts_gate_buffer_below 24
 # timing repair after the tree (ps)
 set setup_margin 15
 set hold_margin 10
+set route_hold_margin 14
 # The outline and cell area are release 1.3's, so slack comes from Vt swaps first.
 set setup_vt_swap_first 1
 set area_recovery 0

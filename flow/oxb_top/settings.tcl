@@ -62,7 +62,7 @@ set tap_trim_rounds 24
 # timing repair after the tree (ps)
 set setup_margin 10
 set hold_margin 10
-set route_hold_margin 15
+set route_hold_margin 22
 # Input ports need 25 to 50 ps at the fast corner, which took four to six BUFx2 of about 10 ps a
 # path. The delay cells give 12 (HB1) to 34 ps (HB4) each.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
