@@ -34,3 +34,11 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 start = "build/start_1.3/build/oxb_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the top's floorplan and the tiles' places stay as in release 1.3, so the tile keeps its outline and pins"
+
+# Case 21, the tile's clock pin moved along its edge, as a floorplan drawn from the netlist's area
+# would move every pin
+[[fault]]
+name = "tile_pin_moved"
+build = "python3 tests/faults/move_tile_pin.py build/oxb_tile/final.def"
+fails = "frozen"
+needs = ["build/oxb_tile/final.def", "build/start_1.3/build/oxb_tile/final.def"]
