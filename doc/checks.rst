@@ -32,8 +32,8 @@ Target                    Script                            Measures            
                                                             neighbouring tiles, and cells in them
 ``check-outline``         ``scripts/check_outline.tcl``     die aspect, two rows of six tiles,     2:1 (within
                                                             their orientation and alignment        0.1%)
-``check-vt``              ``scripts/check_vt.tcl``          SLVT share of cells in the tile, the   28%
-                                                            top, and all levels (12 tiles and the
+``check-vt``              ``scripts/check_vt.tcl``          SLVT share of cells in the tile, the   tile 38%, top 5%,
+                                                            top, and all levels (12 tiles and the  all levels 28%
                                                             top)
 ========================= ================================= ====================================== ==================
 
@@ -56,8 +56,9 @@ for sign-off.
 Every input can be given on the command line (``CHECK_TILE_DEF``,
 ``CHECK_TOP_DEF``, ``CHECK_TILE_LEF``, ``CHECK_TILE_NETLIST``,
 ``CHECK_TOP_NETLIST``, ``CHECK_TILE_SPEF``, ``CHECK_TOP_SPEF``), and so can
-each limit (``UTIL_MIN``, ``UTIL_MAX``, ``CHANNEL_MAX``, ``SLVT_MAX``,
-``INSERTION_MAX``, ``SKEW_MAX``). ``CHECK_CLOCK_TREE`` says whether the
+each limit (``UTIL_MIN``, ``UTIL_MAX``, ``CHANNEL_MAX``, ``SLVT_MAX`` for
+all levels, ``TILE_SLVT_MAX``, ``TOP_SLVT_MAX``, ``INSERTION_MAX``,
+``SKEW_MAX``). ``CHECK_CLOCK_TREE`` says whether the
 inputs have a clock tree. It is 1 only when both levels are routed, or when
 given by hand.
 
@@ -106,6 +107,12 @@ planned for, and below 67.5% the tile, and with it the outline, is larger
 than the logic needs. Note that a placed tile is expected to sit a few
 points under the target, because the clock tree and hold repair come later.
 
+From release 2.0 the tile's core is release 1.3's (2,154.9 um²) and does not
+follow the netlist, so the check also bounds the cell area of the 667 ps
+tile. 68.5% of that core is 1,476.1 um², about 12 um² above release 1.3's
+routed tile (67.94%, row 86), and every repair, hold cells included, must
+fit in that.
+
 Channels and outline
 --------------------
 
@@ -128,6 +135,15 @@ SLVT cells are those whose master ends in ``_SL``. Taps, fill, decap and end
 caps are left out of the count. The share over all levels counts the tile's
 cells twelve times, and the check first counts the tile copies in the top's
 layout.
+
+The limits are the SLVT budgets by level of the 667 ps grade
+(specification, Speed grade): at most 38% of the tile's cells, 5% of the
+top's and 28% of all levels together, which is the specification's limit.
+``scripts/checks.mk`` passes them in ``CHECK_VT_BUDGETS``. The tile may
+exceed 28% because the top uses little SLVT, and the block's share is what
+the specification limits. Releases 1.0 to 1.4 held each level and the block
+to 28%. With a tile budget of 30% the check fails on the first trial at
+667 ps, whose tile has 35.6% SLVT.
 
 Overlap with the floorplan check
 --------------------------------

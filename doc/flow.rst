@@ -12,6 +12,11 @@ stages up to placement, ``make route-tile`` takes the tile on to its GDS and
 content of its scripts, settings, constraints or RTL changes. Which tool runs
 each step is listed in ``tools/README.rst``.
 
+Release 2.0 runs these stages at a 667 ps core clock, and releases 1.0 to
+1.4 ran them at 741 ps (specification, Speed grade). The figures measured on
+layouts in this document come from the 741 ps releases unless a section says
+otherwise.
+
 ======================= ============================== =====================================
 Stage                   Script                         Result
 ======================= ============================== =====================================
@@ -45,11 +50,16 @@ Setting                    Use
 ``cts_gate_buffer_below``  one buffer of that cell ahead of the tree
 ``setup_margin``,          repair targets after the tree and on global
 ``hold_margin``            routes, ps
+``setup_vt_swap_first``    setup repair swaps Vt in place before it sizes
+                           (tile)
+``area_recovery``          share of paths, percent, whose slack above the
+                           margin repair gives back as smaller cells (0 in
+                           the tile)
 ``eco_setup_margin``,      repair targets of the ECO, ps
 ``eco_hold_margin``
-``route_hold_margin``      hold target of the top's repair on global routes,
-                           ps
-``hold_cells``             delay cells freed for hold repair alone (top)
+``route_hold_margin``      hold target of the repair on global routes, ps
+                           (14 in the tile, 22 at the top)
+``hold_cells``             delay cells freed for hold repair alone
 ``block_fast_libs``        fast-corner Liberty of hardened blocks (the slow
                            one comes with ``BLOCKS``)
 ``block_gds``              GDS of hardened blocks, for the final merge
@@ -64,15 +74,26 @@ From release 1.3 the spare stage places FIXED spare modules after the first glob
 placement (specification, Spare cells) and writes the list ``spares.txt`` that later stages
 read: stitching puts the spare flops at the chain ends, and the top's clock tree stage leaves
 the spare gates where they are, uncopied and without a tree of their own. The top's floorplan
-draws every signal pin where release 1.2 has it (``flow/oxb_top/pins.txt``).
+draws every signal pin where release 1.2 has it (``flow/oxb_top/pins.txt``). From release 2.0
+the tile's floorplan likewise draws its die, core and pins where release 1.3 has them
+(``flow/oxb_tile/outline.txt``, see `Tile size`_).
 
 Placement runs in this order: the stitched design is placed once more, ports
 get ``BUFx2`` buffers, slew and load are repaired, the placement is legalized
-and improved, and setup is repaired in LVT. Only if a path still fails does a
-second repair run with SLVT allowed. Until then sizing keeps each cell's Vt,
-because a repair with Vt free sizes every cell for slack and took the tile
-from 10% to 27% SLVT with no path failing. The placement is improved before
-the repair because improving it afterwards cost the top 18 ps.
+and improved, and setup is repaired in each cell's own Vt. Only if a path
+still fails does a second repair run with SLVT allowed. Until then sizing
+keeps each cell's Vt, because a repair with Vt free sizes every cell for
+slack and took the tile from 10% to 27% SLVT with no path failing. The
+placement is improved before the repair because improving it afterwards
+cost the top 18 ps.
+
+From release 2.0 the tile's setup repair first swaps Vt in place on the
+paths short of the margin (``setup_vt_swap_first``) and only then sizes
+cells.
+A swap keeps the cell's footprint, and the tile's cell area may grow by only
+about 12 um² within release 1.3's outline (`Tile size`_). The same order
+holds in every setup repair of the tile, after the tree and on global routes
+too.
 
 Synthesis
 =========
@@ -85,8 +106,15 @@ them with the source. ``DFFHQx4`` is barred because it has no scan twin, so
 every flop comes out as a ``DFFHQN`` that the swap can replace. At the top the
 tile is a black box with its slow timing view.
 
-SLVT is priced a fifth above LVT. Without that price synthesis made 23% of the
-tile SLVT, and the later timing repair would have pushed it over the 28% cap.
+At the top SLVT is priced a fifth above LVT. Without that price synthesis made
+23% of the tile SLVT at 741 ps, and the later timing repair would have pushed
+it over the 28% that each level then had. From release 2.0 the tile is
+synthesized with the default SLVT price of synthesis and at high effort,
+because its cells must fit release 1.3's outline at 667 ps. That built the
+tile in 1,176.9 um² of cells with 24.9% SLVT (the tile's synthesis at
+667 ps, recorded in the tools' notes), smaller than at the top's price and
+normal effort. The tile's SLVT budget is 38% (specification, Speed grade),
+which leaves the repairs room for their Vt swaps.
 
 The request table (``oxb_request_table``) is also synthesized alone by
 ``make synth-request-table``, with ``constraints/oxb_request_table.sdc``. That
@@ -97,10 +125,36 @@ registers and the route stage's first registers.
 Tile size
 =========
 
-We size the core from the synthesized area, so that the cells fill 68% of it
-once scan, the clock tree and all repairs are in. At ``OC`` = 4 the tile
-synthesizes to 7,832 cells and 1,178 um² of cells. What comes on top was
-measured on the routed tile.
+The tile's die, core and signal pins are those of release 1.3's routed tile.
+``scripts/pin_places.tcl`` wrote them with ``OUTLINE=1`` from that release's
+final DEF into ``flow/oxb_tile/outline.txt``, which is committed: a line for
+the die, one for the core and one for each pin with its layer and box. The
+floorplan reads that file whatever the netlist's area, because the top's
+floorplan, its tiles' places and the frozen tables of both levels follow
+from the tile's outline and pins (design review, row 21). It checks that the
+file places every port of the netlist and that the pins run west to east in
+the committed order, and prints the synthesized cell area against the core.
+
+============================ ====================
+Tile                         Size
+============================ ====================
+core                         38.556 x 55.890 um
+die                          39.636 x 57.510 um
+core area                    2,154.9 um²
+cells at 68.5%               1,476.1 um²
+release 1.3, routed (row 86) 1,464.0 um² (67.94%)
+============================ ====================
+
+The utilization check (67.5 to 68.5%) then bounds the cells of the 667 ps
+tile, scan, tree, repairs and hold cells included, to about 12 um² more
+than release 1.3's. That is why the tile's repairs swap Vt before they size
+and why its hold repair uses delay cells (`Clock tree`_).
+
+Up to release 1.4 the floorplan sized the core from the synthesized area, so
+that the cells filled 68% of it once scan, the clock tree and all repairs
+were in. At ``OC`` = 4 the tile synthesized to 7,832 cells and 1,178 um² of
+cells at 741 ps. What came on top was measured on the routed tile of
+releases 1.0 to 1.2.
 
 ====================================================== =========
 Addition                                               um²
@@ -112,14 +166,12 @@ taps and end caps                                      15
 clock tree, hold buffers and repair after the tree     72
 ====================================================== =========
 
-That is a growth of 1.245 over the synthesized area. The settings keep
-``area_growth`` at 1.243, so the core is 1,178 x 1.243 / 0.68 = 2,155 um²
-and the routed cells and taps take 68.1% of it. The floorplan computes this
-from the netlist each time, with ``area_growth`` and ``final_utilization``
-from the settings, and rounds to whole rows (0.27 um) and sites (0.054 um).
-With 1.23, the first routed tile came out at 68.7%.
+That is a growth of 1.245 over the synthesized area. The settings kept
+``area_growth`` at 1.243, so the core was 1,178 x 1.243 / 0.68 = 2,155 um²
+and the routed cells and taps took 68.1% of it. With 1.23, the first routed
+tile came out at 68.7%.
 
-The core's aspect follows from the top. The die's height is two tiles plus
+The core's aspect followed from the top. The die's height is two tiles plus
 the spine, its width is the two columns plus six tiles and five channels, and
 it must be twice the height. With a tile of width w and height h, channels of
 width c and 1.08 um margins at the die's edges::
@@ -127,18 +179,10 @@ width c and 1.08 um margins at the die's edges::
     6 w + 5 c + 48 + 16 + 2.16 = 2 (2 h + 40 + 2.16)
 
 With about 2,260 um² of tile (the core and its margins) and channels of about
-2 um this solves to a tile of about 39 x 57 um, so the settings take a core
+2 um this solves to a tile of about 39 x 57 um, so the settings took a core
 height of 1.45 times its width. The tile's die adds 1.08 um below the core for
-the pins and 0.54 um on the other sides.
-
-============================ ====================
-Tile                         Size
-============================ ====================
-core                         38.556 x 55.890 um
-die                          39.636 x 57.510 um
-cells at placement           1,395 um² (64.7%)
-cells when routed            1,467 um² (68.1%)
-============================ ====================
+the pins and 0.54 um on the other sides. That tile's cells took 1,395 um²
+(64.7%) at placement and 1,467 um² (68.1%) when routed.
 
 Note that the plan's first estimate was a tile of 58 x 93 um with 10 um
 channels. The tile came out at a third of the estimated cells, and the 2:1
@@ -315,16 +359,21 @@ buffers, about 19 ps each, until no tap is more than 10 ps short of the
 latest one as first measured (five buffers in the final run, leaving 355 to
 374 ps).
 
-After the tree the constraints are read again, so that the port budgets count
-from the registers' mean arrival, and setup and hold are repaired with the
-slow and fast corners loaded (hold margin 10 ps, 15 ps on global routes).
-Hold repair at the top may use the kit's delay cells HB1 to HB4, which the
-dont-use list otherwise bars with the other weak ``xp`` cells, so an input
-port takes one or two cells where it took four to six BUFx2. Before the
-repair, the top's core scan runs are ordered again by clock leaf (see the
-scan document). ``runs/top_hold.rst`` gives the counts before and after.
+After the tree the constraints are read again, so that the port budgets
+count from the registers' mean arrival, and setup and hold are repaired with
+the slow and fast corners loaded (setup margin 10 ps, hold margin 10 ps).
+With 15 ps aimed on global routes, release 1.3's routed top kept only +4.0
+ps of hold at the fast corner (row 87), because detailed routing takes some
+of the margin back. From release 2.0 the repair on global routes therefore
+aims at 22 ps (``route_hold_margin``), so that the routed top keeps the 10
+ps aim. Hold repair at the top may use the kit's delay cells HB1 to HB4,
+which the dont-use list otherwise bars with the other weak ``xp`` cells, so
+an input port takes one or two cells where it took four to six BUFx2. Before
+the repair, the top's core scan runs are ordered again by clock leaf (see
+the scan document). ``runs/top_hold.rst`` gives the counts before and after.
 ``scan_en`` reaches its 16,915 pins through a tree of 1,487 buffers that the
-repairs build (fanout at most 59), since the flow times it like a data input.
+repairs build (fanout at most 59), since the flow times it like a data
+input.
 
 ``flow/oxb_top/clock_flat.tcl`` measures the clock arrival at every register
 of the top and the tiles, flat, on the routed netlists of both levels with
@@ -373,7 +422,7 @@ detailed routing, failing on router violations or negative slack that
 ``signoff/pending`` does not list.
 
 ======================================== ==========================
-Top, final run                           Value
+Top, final run at 741 ps (row 31)        Value
 ======================================== ==========================
 setup WNS / TNS, slow, extracted         +28.1 ps / 0
 hold WNS, slow / fast                    +27.6 ps / +9.6 ps
@@ -455,12 +504,17 @@ stage fails if any gate still drives a register directly.
 
 Once the tree stands, the SDC is read again with ``clock_tree_built`` set,
 so that the port delays count from the mean clock arrival at the registers,
-as sign-off measures them. Then slew and load are repaired, setup is repaired
-in LVT with 10 ps in hand (with SLVT only if a path still fails), and hold is
-repaired with 10 ps in hand at both corners. The hold margin is kept because
-hold inside a block can read a few ps worse in flat timing at the top than
-alone. Many hold buffers go on the scan paths, where a flop's QN feeds the
-next flop's SI directly.
+as sign-off measures them. Then slew and load are repaired and setup is
+repaired with 15 ps in hand. The tile's repair swaps Vt in place first, then
+sizes cells in their own Vt, and lets sizing choose SLVT only if a path
+still fails, because the tile's area is fixed (`Tile size`_). Hold is
+repaired with 10 ps in hand at both corners, with the kit's delay cells HB1
+to HB4 (12 to 34 ps a cell), which cost less of the fixed area than
+``BUFx2``. The hold margin is kept because hold inside a block can read a
+few ps worse in flat timing at the top than alone. Many hold cells go on the
+scan paths, where a flop's QN feeds the next flop's SI directly. In releases
+1.0 to 1.4 the tile's setup was repaired in LVT with 10 ps in hand, with
+SLVT only where a path still failed, and its hold with buffers.
 
 Routing
 =======
@@ -471,8 +525,11 @@ plenty of room. The tightest spot asks for about 86% of what the detailed
 router fills with ease and no edge overflows. The pins along the south edge were
 the only hazard, and the fix of their width is above. After global routing
 the design is repaired on the global routes (slew and load, setup, hold) and
-the touched nets are routed again. Detailed routing starts only without
-overflow and with setup within 15 ps of met.
+the touched nets are routed again. Hold is aimed at 14 ps there
+(``route_hold_margin``), because detailed routing takes some of it back and
+release 1.3's routed tile kept only +8.6 ps at the fast corner (row 86)
+against the 10 ps aim. Detailed routing starts only without overflow and
+with setup within 15 ps of met.
 
 ASAP7's technology LEF states no antenna rules and the kit has no diode cell,
 so the stage only runs the antenna check, which finds nothing. Fill and decap
@@ -551,7 +608,12 @@ Constraints
 
 The SDC files in ``constraints/`` are in ps and fF and are arranged by clock
 and then by interface. Each level has a capture-mode file (``func``) and a
-shift-mode file (``shift``). Both hold ``scan_en`` by case analysis (0 in
+shift-mode file (``shift``). Every delay is derived from the functional
+period, which each file sets once (``period`` in the capture files,
+``func_period`` beside the 10 ns ``period`` in the shift files), so the
+grade is one line in each file. Releases 1.0 to 1.4 wrote some delays in
+picoseconds, and at 667 ps two of them broke sign-off's SDC check (design
+review, row 25). Both hold ``scan_en`` by case analysis (0 in
 capture, 1 in shift), as sign-off wants. The layout flow reads the capture
 file with ``scan_free`` set, which leaves ``scan_en`` free and gives its own
 paths the 10 ns shift period, because the tester changes it only between shift
@@ -560,15 +622,21 @@ and capture.
 Clocks and crossings
 --------------------
 
-``clk`` runs at 741 ps and ``ring_clk`` at 5 ns in capture, both at 10 ns in
-shift, with 25 ps of setup and 8 ps of hold uncertainty and 5% derates early
-and late. The two clocks are asynchronous. Every crossing is bounded by
-``set_max_delay -ignore_clock_latency`` of one core period (741 ps) with no
-hold check. The commit toggles, the ring-reset and core-ready indications go
-through synchronizers, and the shadow registers are copied only behind the
-synchronized commit request. The reset ports ``rst_n`` and ``ring_rst_n`` are
-asynchronous and enter only their reset synchronizers beside the pins, so they
-get the same bound.
+``clk`` runs at 667 ps (741 ps in releases 1.0 to 1.4) and ``ring_clk`` at
+5 ns in capture, both at 10 ns in shift, with 25 ps of setup and 8 ps of
+hold uncertainty and 5% derates early and late. The two clocks are
+asynchronous. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of one functional core period
+(667 ps) with no hold check. The commit toggles, the ring-reset and
+core-ready indications go through synchronizers, and the shadow registers
+are copied only behind the synchronized commit request. The reset ports
+``rst_n`` and ``ring_rst_n`` are asynchronous and enter only their reset
+synchronizers beside the pins, so they get the same bound.
+
+The shift files keep that bound (``crossing_bound``, taken from
+``func_period``), because the locked limits hold the top's longest
+``set_max_delay`` to 0.667 ns in both modes. Releases 1.0 to 1.4 bounded
+the crossings at 741 ps in both modes.
 
 Top port budgets
 ----------------
@@ -579,10 +647,10 @@ Budgets count from the mean clock arrival at each interface's registers
 ====================== ======================= ==========================
 Interface              Delay outside (max)     Clock
 ====================== ======================= ==========================
-bank                   40%, 296 ps             ``clk``
-wgt, desc              45%, 333 ps             ``clk``
-psum                   50%, 370 ps             ``clk``
-ring                   2.5 ns                  ``ring_clk``
+bank                   40%, 266.8 ps           ``clk``
+wgt, desc              45%, 300.2 ps           ``clk``
+psum                   50%, 333.5 ps           ``clk``
+ring                   50% of 5 ns, 2.5 ns     ``ring_clk``
 scan_en, scan_in 0-7   25%                     ``clk``
 scan_out 0-7           5%                      ``clk``
 scan_in, scan_out 8    25%, 5%                 ``ring_clk``
@@ -592,7 +660,8 @@ Every minimum delay is 0. The tester reads ``scan_out`` only while shifting,
 so in capture it keeps a token 5% and the chains' last wires, which run up to
 300 um from the east tiles to the south-west corner, get the rest. The shift
 files use the same shares of the 10 ns period, with 25% for ``scan_out`` and
-2.5 ns for the ring ports.
+2.5 ns for the ring ports, half the functional ring period. At 741 ps
+(releases 1.0 to 1.4) the same shares gave 296, 333 and 370 ps.
 
 Tile budgets
 ------------
@@ -608,18 +677,23 @@ register's driver                                   35
 about 120 um of bus to the group's four tiles       60
 5% derate                                           7
 total                                               147
-budget given to the outside                         185     25%
+budget given to the outside                         166.8   25%
 =================================================== ======= ==========
 
-The fastest launch (fast corner clock to output) is about 25 ps, which is the
-minimum input delay. The tile keeps 531 ps for its input paths (741 ps less
-the 185 ps budget and 25 ps of uncertainty), of which the operand register's
-lane select and the clock-gate enables need far less.
+The budget leaves the top about 20 ps over that path. The fastest launch, a
+spine register's clock to output at the fast corner, is the minimum input
+delay, taken as 3.4% of the period (22.7 ps), which is the lower input share
+in the tile's sign-off configuration. The tile keeps 475.2 ps for its input
+paths (667 ps less the 166.8 ps budget and 25 ps of uncertainty), of which
+the operand register's lane select and the clock-gate enables need far
+less. Releases 1.0 to 1.4 gave the outside 185 ps of 741 ps and wrote the
+minimum as 25 ps.
 
 ``drain_data`` is captured by the collector, up to 360 um away at the east
-end of the spine. We give the top half the period (370 ps) for that wire and
-its setup, which is the output budget. The drain register drives the pin
-directly, so the tile needs only its clock to output and the pin wire.
+end of the spine. We give the top half the period (333.5 ps, 370 ps at
+741 ps) for that wire and its setup, which is the output budget. The drain
+register drives the pin directly, so the tile needs only its clock to output
+and the pin wire.
 
 The scan ports share these budgets in both modes. Sign-off holds the tile's
 SDC to them through the tile's ``[[timing.port]]`` entry.

@@ -38,7 +38,8 @@ low.
      - 
      - 
      - 
-     - core clock, 741 ps in func mode, 10 ns in shift mode
+     - core clock, 667 ps in func mode (741 ps in releases 1.0 to 1.4),
+       10 ns in shift mode
    * - ``rst_n``
      - in
      - 1
@@ -87,21 +88,21 @@ low.
      - 16
      - ``clk``
      - 0
-     - 296 ps
+     - 266.8 ps
      - bank ``b`` is read this cycle
    * - ``bank_req_addr[127:0]``
      - out
      - 128
      - ``clk``
      - none
-     - 296 ps
+     - 266.8 ps
      - word address for bank ``b`` in bits ``8b+7:8b``
    * - ``bank_rdata[1023:0]``
      - in
      - 1024
      - ``clk``
      - 
-     - 296 ps
+     - 266.8 ps
      - word of bank ``b`` in bits ``64b+63:64b``, two cycles after its
        request
    * - ``wgt_valid``
@@ -109,77 +110,77 @@ low.
      - 1
      - ``clk``
      - 
-     - 333 ps
+     - 300.2 ps
      - weight beat offered
    * - ``wgt_ready``
      - out
      - 1
      - ``clk``
      - 0
-     - 333 ps
+     - 300.2 ps
      - weight beat taken when ``wgt_valid`` is high
    * - ``wgt_data[255:0]``
      - in
      - 256
      - ``clk``
      - 
-     - 333 ps
+     - 300.2 ps
      - weights of one step
    * - ``desc_valid``
      - in
      - 1
      - ``clk``
      - 
-     - 333 ps
+     - 300.2 ps
      - descriptor offered
    * - ``desc_ready``
      - out
      - 1
      - ``clk``
      - 0
-     - 333 ps
+     - 300.2 ps
      - descriptor taken when ``desc_valid`` is high
    * - ``desc_data[63:0]``
      - in
      - 64
      - ``clk``
      - 
-     - 333 ps
+     - 300.2 ps
      - window descriptor
    * - ``psum_valid``
      - out
      - 1
      - ``clk``
      - 0
-     - 370 ps
+     - 333.5 ps
      - partial-sum beat offered
    * - ``psum_ready``
      - in
      - 1
      - ``clk``
      - 
-     - 370 ps
+     - 333.5 ps
      - beat taken when ``psum_valid`` is high
    * - ``psum_first``
      - out
      - 1
      - ``clk``
      - 0
-     - 370 ps
+     - 333.5 ps
      - with ``psum_valid``, the window's first beat
    * - ``psum_last``
      - out
      - 1
      - ``clk``
      - 0
-     - 370 ps
+     - 333.5 ps
      - with ``psum_valid``, the window's last beat
    * - ``psum_data[255:0]``
      - out
      - 256
      - ``clk``
      - none
-     - 370 ps
+     - 333.5 ps
      - partial sums of up to ``256 / (32 OC)`` columns
    * - ``ring_in_valid``
      - in
@@ -239,7 +240,10 @@ the registers of that interface. An input may change as soon as that mean
 arrival (hold budget 0) and is stable at most the budget after it. An output
 must be stable the budget before the next such edge, so the block has the
 period less the budget for its clock-to-output path and wire. Each
-interface has its own group of registers.
+interface has its own group of registers. The budgets are shares of the core
+period: 40% for the bank port, 45% for weights and descriptors and 50% for
+partial sums. The port table gives them at 667 ps. At 741 ps (releases 1.0
+to 1.4) they are 296, 333 and 370 ps.
 
 ============== ============================================ ==================
 Interface      Registers                                    Edge

@@ -7,9 +7,10 @@ cluster. A control top (``oxb_top``) reads 8-channel INT8 pixel vectors from
 the 16 banks of the activation buffer, routes them through a folded Clos
 network and feeds twelve copies of one hardened tile (``oxb_tile``), each
 of which is one MAC column. The block is built in ASAP7 with a core clock of
-741 ps and a configuration ring clock of 5 ns, and it holds no SRAM. What is
-seen at the ports is specified in the interface specification, and this
-document explains how the block does it and where it sits on the die.
+667 ps (1.5 GHz) in release 2.0 and 741 ps (1.35 GHz) in releases 1.0 to
+1.4, and a configuration ring clock of 5 ns. It holds no SRAM. What is seen
+at the ports is specified in the interface specification, and this document
+explains how the block does it and where it sits on the die.
 
 Computation
 ===========
@@ -199,7 +200,9 @@ Clocks, resets and modes
 ============= ============ =============================== ===========================
 Clock         Port         Period                          Domain
 ============= ============ =============================== ===========================
-core          ``clk``      741 ps (func), 10 ns (shift)    everything but the ring
+core          ``clk``      667 ps (func), 10 ns (shift),   everything but the ring
+                           741 ps (func) in releases 1.0
+                           to 1.4
 ring          ``ring_clk`` 5 ns (func), 10 ns (shift)      configuration ring,
                                                            asynchronous to ``clk``
 ============= ============ =============================== ===========================
@@ -219,9 +222,10 @@ indication go into the ring. The copy of the shadow registers into the
 active configuration is a qualified crossing. The ring keeps the shadow
 registers still from the moment it flips the request until the acknowledge
 returns. The flipped request needs two core cycles to pass its
-synchronizer, and every crossing path is bounded at one core period (741
-ps) with clock latency ignored, so the shadow values have settled at the
-core before it can take the commit.
+synchronizer, and every crossing path is bounded at one functional core
+period (667 ps, 741 ps in releases 1.0 to 1.4) with clock latency ignored,
+in both modes, so the shadow values have settled at the core before it can
+take the commit.
 
 Resets
 ------
@@ -372,6 +376,155 @@ column pair at equal delay. The tree builder balances the leaves below the
 trunk, taking each tile's own insertion from its timing view. Flops of the
 west column sit close to the root and are delayed to match the tiles.
 
+Speed grade
+===========
+
+The block comes in two grades. Releases 1.0 to 1.4 run the core at 741 ps
+(1.35 GHz). Release 2.0 is release 1.4's block laid out anew and closed at
+667 ps (1.5 GHz) for the chip's next derivative, at the same corner (SS,
+0.63 V, 100 C, 5% OCV, 25 ps setup and 8 ps hold uncertainty, hold also at
+FF). It drops in where release 1.4 sits, so what the chip sees stays as in
+release 1.4: the function, the ports and their cycle behaviour, the pins and
+their order, the outline, the tiles' places and the top's supply straps on
+M8, V8 and M9. The ring clock of 5 ns, the shift period of 10 ns, the
+insertion delay of 650 ps and the skew of 120 ps do not change.
+
+Every delay in the constraints is a share of the functional period or is
+derived from it, the shift mode's crossing bound and the tile's minimum
+input delay included, so the budgets below follow from 667 ps. The 741 ps
+grade's figures are kept under Sizes and margins. Power is held to about
+release 1.4's energy a cycle, so the goal becomes 130 mW on the workload at
+the typical corner, which is 86.7 pJ a cycle against the 84.1 pJ of release
+1.4 (113.57 mW at 741 ps in its sign-off run, row 101).
+
+Port budgets at 667 ps
+----------------------
+
+The shares of the period stay as the specification gives them, counted from
+the mean clock arrival at each interface's registers as before.
+
+======================= ====== ============ ===========
+Interface               Share  Outside (ps) Inside (ps)
+======================= ====== ============ ===========
+bank                    40%    266.8        400.2
+weights, descriptors    45%    300.2        366.9
+partial sums            50%    333.5        333.5
+ring                    50%    2,500        2,500
+======================= ====== ============ ===========
+
+The inside share covers the same paths as in the 741 ps grade, and the
+uncertainty, the 5% derate and the 30 ps spread of each interface's
+registers still come out of it. The partial-sum port loses about 37 ps and
+stays the tightest, with 333.5 ps for the clock-to-output of ``psum_*`` and
+for the ``psum_ready`` input. The ring ports keep half of their 5 ns clock.
+
+Grant loop at 667 ps
+--------------------
+
+The loop stays one cycle. The deductions are those of the 741 ps table, with
+the same library, clock slew and load.
+
+================================== ========
+Item                               ps
+================================== ========
+clock period                       667
+setup uncertainty                  -25
+5% OCV on the period               -33
+clock-to-output of the mask flop   -80
+setup of the capturing flop        -14
+left for logic and wire            515
+================================== ========
+
+The estimate of the loop's steps is 560 ps (Sizes and margins, Grant loop),
+45 ps more than this. That estimate counts 30 ps for every gate stage, and
+the table built for speed alone at 741 ps reached ``pending_q`` 524 ps after
+the clock, its clock-to-output included (run record Request table
+synthesis), which is within the 595 ps that 667 ps leaves for
+clock-to-output and logic. Only synthesis at 667 ps can tell, so the request
+table is again synthesized alone at the slow corner before the rest of the
+top, and its worst path is recorded in ``runs/``. The narrower merge rule is
+no fallback in this grade, because it would change the cycle behaviour at
+the ports, which stays as in release 1.4. The table stays beside the request
+pins and uses the registered matrices from A3.
+
+Tile paths at 667 ps
+--------------------
+
+The tile's inputs come from spine registers beside it and its drain goes to
+the collector, as in the 741 ps grade (layout flow document, section *Tile
+budgets*).
+
+=================================================== ====== =========
+Path                                                Share  ps
+=================================================== ====== =========
+input, latest arrival outside                       25%    166.8
+input, earliest arrival outside                     3.4%   22.7
+input, left inside after the 25 ps uncertainty             475.2
+drain and scan outputs, outside                     50%    333.5
+=================================================== ====== =========
+
+The latest arrival is a spine register's launch, its driver and the bus to
+the group's four tiles, about 147 ps at the slow corner, so the input budget
+leaves the top about 20 ps. The earliest arrival is the clock-to-output of
+a spine register at the fast corner. The 741 ps grade wrote it as 25 ps,
+which is above 3.4% of 667 ps, the lower input share in the tile's sign-off
+configuration (design review, row 25), so it is now a share of the period
+as well.
+
+The tile keeps release 1.3's outline, and its cells must keep the 68%
+utilization of that core (67.5 to 68.5% in the utilization check). 68.5% of
+the 2,154.9 um² core is 1,476.1 um², about 12 um² above the 1,464.0 um²
+(67.94%) of release 1.3's routed tile (row 86). The tile therefore gains its
+speed from Vt swaps in place and useful skew, not from area, and any
+upsizing is paid for by area taken out elsewhere in the tile, hold cells
+included. Useful skew is taken only where the flat skew stays within 120 ps
+and the insertion delay within 650 ps. Release 1.3's tile signs off at
++32.1 ps at 741 ps (row 86). The same paths lose 74 ps of period at 667 ps,
+which leaves them at about -42 ps.
+
+No register is added in the tile's MAC path. The drain register holds a
+window's sums 4 cycles after its last step, and that timing is part of the
+tile's interface, which the tile bench checks.
+
+Latency at the top
+------------------
+
+The interface allows 12 cycles from read data at the ports to the first
+partial-sum beat, and the block uses 11 (``G+3`` to ``L+14`` in the cycle
+table, for a wave without conflicts). One cycle is kept free. After the
+first trial at 667 ps it may be given to at most one named class of top
+paths, and the operand latency must stay within the 6 cycles allowed.
+
+Vt shares by level
+------------------
+
+The specification allows SLVT for at most 28% of the block's cells. The
+tile may need more than that to close at its fixed area, while the top uses
+little (1.77% in release 1.4, row 100), so SLVT is budgeted by level: 38% of
+the tile's cells, 5% of the top's and 28% of the block's. The Vt check holds
+each level and the whole block to its budget.
+
+The block stays within 28% even with both levels at their budgets. We count
+with about 9,700 cells per tile and about 63,500 at the top, a little above
+release 1.4's 9,584 and 58,408 (rows 99 and 100).
+
+=================== ========== ======== =================
+Level               Cells      Budget   SLVT cells
+=================== ========== ======== =================
+12 tiles of 9,700   116,400    38%      44,232
+top                 63,500     5%       3,175
+block               179,900             47,407 (26.4%)
+=================== ========== ======== =================
+
+In general the budgets keep the block within 28% as long as
+``0.38 A + 0.05 T <= 0.28 (A + T)``, where ``A`` is the cell count of the
+twelve tiles and ``T`` that of the top, that is ``T >= 0.435 A``. With 63,500 cells at the
+top the tiles may hold up to 146,000 cells (about 12,170 each), and with
+116,400 cells in the tiles the top needs at least 50,600. With the top at
+its 5%, the tile could take up to 40.5% before the block reached 28%, so the
+tile's 38% keeps 2.5 points in hand should the cell counts differ from those
+above.
+
 Sizes and margins
 =================
 
@@ -379,7 +532,8 @@ Grant loop
 ----------
 
 The grant loop cannot be pipelined, so its budget sets what the request
-table may do in one cycle. The deductions use the ASAP7 LVT slow library at
+table may do in one cycle. This section gives the 741 ps grade (releases 1.0
+to 1.4), and Speed grade gives the same deductions at 667 ps. They use the ASAP7 LVT slow library at
 a 40 ps clock slew and about 5 fF of load on the pending-mask flop.
 
 ================================== ========
@@ -424,7 +578,9 @@ Port budgets
 ------------
 
 The budget is the outside's share of the period, counted from the mean clock
-arrival at the interface's registers. The rest is ours.
+arrival at the interface's registers. The rest is ours. The table gives the
+741 ps grade (releases 1.0 to 1.4), and Speed grade gives the 667 ps
+figures.
 
 ============== ============ =========== ======================================
 Interface      Outside (ps) Inside (ps) Inside covers
@@ -452,10 +608,18 @@ history, was 25,000 cells per tile at ``OC`` = 4 and about 330,000 in all,
 which gave a tile of 58 x 93 um and a die of about 462 x 231 um. The first synthesis
 came out far below it, at 7,832 cells and 1,178 um² of cells for the tile
 (``OC`` = 4 is the largest size allowed, so the estimate cannot be reached by
-the sizing parameter). The layout flow sizes the tile's core from the
-synthesized area so that the final cells fill 68% of it. That gives a tile
-of 39.42 x 57.24 um at synthesis; the routed tile measures 39.636 x 57.510 um
-(2,279.5 um², 68.09% utilization).
+the sizing parameter). Up to release 1.4 the layout flow sized the tile's
+core from the synthesized area so that the final cells filled 68% of it.
+That gave a tile of 39.42 x 57.24 um at synthesis, and the routed tile
+measured 39.636 x 57.510 um (2,279.5 um², 68.09% utilization).
+
+From release 2.0 the tile's die, core and pin places are read from release
+1.3's routed tile, whose outline is committed with the layout settings, and
+no longer from the synthesized area. A netlist synthesized for 667 ps
+differs in area, and sizing from it would change the tile, move its 659 pins
+and grow the die, so that neither would match release 1.3's, which the
+frozen tables of both levels require (design review, row 21). The tile stays 39.636 x 57.510 um with a core of
+38.556 x 55.890 um (2,154.9 um²) in both grades.
 
 The die's width is the west column, six tiles, five channels and the east
 column. Its height is two tiles and the spine, with a 1.08 um margin at each

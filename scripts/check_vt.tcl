@@ -39,7 +39,7 @@ proc count_vt {def} {
     return [list $cells $slvt $tiles]
 }
 
-# Budgets by level (doc/plan.rst, Speed grade): the tile may take more than the block's share,
+# Budgets by level (specification, Speed grade): the tile may take more than the block's share,
 # so long as the block stays within it.
 set limit [env_or SLVT_MAX 28.0]
 set level_limit(oxb_tile) [env_or TILE_SLVT_MAX $limit]

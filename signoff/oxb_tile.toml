@@ -14,7 +14,7 @@ sdc = ["constraints/oxb_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/oxb_tile.shift.sdc"]
 
-# Tile budgets, derived from the top's spine registers and drain bus (doc/flow.rst)
+# Tile budgets, derived from the top's spine registers and drain bus (layout flow, Tile budgets)
 [[timing.port]]
 name = ["*"]
 input_pct = [3.4, 25]
