@@ -18,7 +18,9 @@ the review of the release 1.4 plan (no ring stop for a core that is not
 ready, as a metal-only ECO with the spare cells). Release 1.4 kept its faults
 in the ECO's own sign-off configuration. Release 2.0 folds its ring change
 into the RTL and moves them into the top's, which then holds eighteen faults
-(row 24). The model
+(row 24). Rows 21 to 25 come from the review of the release 2.0 plan (the
+1.5 GHz grade at 667 ps), and the tile's configuration holds the fault of
+row 21. The model
 checks (``make model``) cover the request table's grant, merge and replay
 rules only, not the commit handshake. Top bench
 runs are named by their ``test=`` plusarg and tile bench runs by ``tile``
@@ -395,6 +397,42 @@ before it.
        bench are patches in ``eco/``.
      - reading the documents
      - none
+   * - 21
+     - The tile's floorplan sized its core from the synthesized area, so a
+       667 ps netlist of 1,219.8 um² draws a 40.230 x 58.590 um tile, the
+       top's die follows it and the tile's 659 pins move. Both frozen tables
+       and both die-area goals fail.
+     - serious
+     - The tile's die, core and pin shapes are read from release 1.3's tile
+       (``flow/oxb_tile/outline.txt``, written from its routed DEF), and the
+       pins must run in the committed order.
+     - sign-off's frozen check at both levels against release 1.3's layout
+       built from its commit (tile 4 of 4, top 7 of 7, runs.csv row 121)
+     - ``tile_pin_moved`` (the clock pin moved 1.44 um, caught by
+       ``frozen:pins``)
+   * - 22
+     - The frozen tile leaves about 12 um² under the 68.5% ceiling, and
+       synthesis for speed reads 1,219.8 um² (about 70.4% routed) and still
+       -32.4 ps on ``sum_q[18]``.
+     - serious
+     - The tile is synthesized at the tool's own SLVT price and high effort
+       (1,176.9 um², below release 1.3's 1,178.4). Layout repair swaps Vt in
+       place before any sizing, and hold uses the delay cells. SLVT is
+       budgeted by level (tile 38%, top 5%, block 28%).
+     - the tile-only trials (runs.csv rows 111 to 116) and sign-off at
+       +36.7 ps, 68.13% and 35.05% SLVT (row 121, ``make checks``)
+     - none (the utilization and Vt checks fail on their own figures)
+   * - 23
+     - The tile bench fixes the drain 4 cycles after the last step, and the
+       top's latency test allows 12 cycles from read data to the first beat
+       (11 used), so a MAC register or a sixth operand cycle with a collector
+       register fails the locked benches.
+     - serious
+     - No register is added. No class needed the one free cycle after the
+       trial, so it stays free.
+     - the locked benches in sign-off at 667 ps (tile 7 of 7, top 16 of 16,
+       11 cycles from read data to the first beat, row 121)
+     - none (the locked benches are the check)
    * - 24
      - With release 1.4's ring change folded into the RTL, the fault patches
        of rows 2.2, 3.1, 3.3 and 4 fail to apply in every hunk, so the
@@ -410,3 +448,13 @@ before it.
        and the unpatched bench 16 of 16
      - none planted (a patch that no longer applies fails the faults check
        by itself)
+   * - 25
+     - The shift SDC kept a 741 ps crossing bound, above the locked 0.667 ns
+       longest ``set_max_delay``, and the tile's 25 ps minimum input delay is
+       above 3.4% of 667 ps.
+     - minor
+     - Every delay in the constraints is a share of the functional period:
+       the shift files take the crossing bound from it and the tile's
+       minimum input delay is 3.4% of it (22.7 ps).
+     - sign-off's sdc check in both modes (tile 20 of 20, top 23 of 23, row 121)
+     - none

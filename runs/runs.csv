@@ -109,3 +109,14 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 108,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seed 28, pass (81,962 stock markers, 1,243 s)",,,,,,0,,,,,5c491d7,runs/top_signoff.rst
 109,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seed 21 again, pass (84,210 stock markers as in row 98, 1,373 s)",,,,,,0,,,,,5c491d7,runs/top_signoff.rst
 110,oxb_top_eco,"release 1.4 ECO: sign-off's DRC at seed 54 on 2 threads, pass (78,769 stock markers, 2,472 s); with seeds 21, 27 and 28 its windows cover all 537 of the ECO's shapes (make eco-drc-windows)",,,,,,0,,,,,5c491d7,runs/top_signoff.rst
+111,oxb_tile,"synthesis at 667 ps: SLVT price 0.04 (the tool's own), high effort, taken over release 1.3's 0.2 and medium (1,219.8 um², -32.4 ps); eight settings compared",-31.6 (estimate),-844.4 (estimate),,,,,1176.9,,24.9,,111471b + work,runs/speed_grade.rst
+112,oxb_tile,"667 ps trial: release 1.3's repair order (LVT sizing first), margins 10 ps: utilization 69.4%, over the 68.5% ceiling",+25.1,0.0,+9.0 (fast),,0,0,1495.3,9689,20.0,,111471b + work,runs/speed_grade.rst
+113,oxb_tile,"667 ps trial: Vt swaps in place first, margins 10 ps: utilization 67.2%, under 67.5%",+23.8,0.0,+8.8 (fast),,0,0,1448.3,9303,32.2,,111471b + work,runs/speed_grade.rst
+114,oxb_tile,"667 ps trial: Vt swaps first, setup and hold margins 15 ps (716 hold buffers): utilization 69.4%",+31.1,0.0,+13.5 (fast),,0,0,1495.1,9821,34.5,,111471b + work,runs/speed_grade.rst
+115,oxb_tile,"667 ps trial: Vt swaps first, setup margin 15, hold 10 ps: utilization 68.4%",+33.7,0.0,+9.1 (fast),,0,0,1473.0,9531,35.5,,111471b + work,runs/speed_grade.rst
+116,oxb_tile,"667 ps trial: as row 115 with the HB delay cells for hold: utilization 67.7%",+33.7,0.0,+9.6 (fast),,0,0,1458.9,9506,35.6,,27ee758,runs/speed_grade.rst
+117,oxb_top,"667 ps trial on the tile of row 116 (routed; flat +16.0 ps setup, +3.2 ps hold on desc_data[8])",+9.4,0.0,+8.5 (fast),,0,0,,59366,2.8,,27ee758,runs/speed_grade.rst
+118,both,"667 ps trial: global-route hold aims of 14 ps (tile) and 22 ps (top), in a trial build folder (flat +8.8 ps setup, +11.8 ps hold; tile +33.5/+11.8 ps at 68.1%)",+10.2,0.0,+13.3 (fast),,0,0,,63485,2.5,,be53135 + work,runs/speed_grade.rst
+119,oxb_top,"667 ps trial: row 118 with hold repair keeping the setup margin (flat setup +2.5 ps on wgt_data[233]); taken back",+5.3,0.0,+13.6 (fast),,0,0,,63244,2.5,,be53135 + work,runs/speed_grade.rst
+120,both,"row 118 rebuilt in the main build folder, same figures; make path-classes on it",+10.2,0.0,+13.3 (fast),,0,0,,63485,2.5,,077e4e9,runs/speed_grade.rst
+121,both,"make signoff THREADS=8 SIGNOFF_FLAGS=--record on the build of row 120: SIGNOFF PASS at oxb_tile (29 passed: +36.7/+11.4 ps, 5.72 mW) and oxb_top (31 passed: +5.1/+12.0 ps, 129.85 mW, drop 1.28%); checks and own-checks PASS; flat +8.8/+11.8 ps",+5.1,0.0,+12.0 (fast),,0,0,10129.9 (no taps),63473,2.46,129.85,077e4e9 + work,runs/speed_grade.rst
