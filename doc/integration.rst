@@ -4,7 +4,8 @@ Integration notes
 
 ``oxb_top`` is one convolution cluster's operand crossbar and MAC array, a
 hard macro of 354.078 x 177.120 um (62,714.3 um²) in ASAP7 with twelve copies of
-``oxb_tile`` inside. It runs on the core clock ``clk`` (741 ps) and on the
+``oxb_tile`` inside. It runs on the core clock ``clk`` (667 ps from release 2.0, 741 ps in
+releases 1.0 to 1.4) and on the
 ring clock ``ring_clk`` (5 ns), asynchronous to each other. Signals route on
 M1 to M7, and the power mesh takes M8 and M9, with the supply pins ``VDD``
 and ``VSS`` on M9. What the ports do, cycle by cycle, is in the interface
@@ -23,6 +24,14 @@ fast) over every flop of both levels, ``ring_clk`` 124.6 and 68.0 ps, power
 113.57 mW on the workload and 1.12% static drop at the top. The tables of
 clock arrivals per interface below were not measured again for release 1.3;
 the hand-off SDC files of each release carry that release's arrivals.
+
+Release 2.0 is the 1.5 GHz grade: the same block, with release 1.4's ring
+behaviour, closed at 667 ps in the outline, pins and upper grid of release
+1.3 (sign-off's frozen check at both levels). A chip that takes release 2.0
+in place of release 1.4 sees the same pins and cycle behaviour, a shorter
+period with the same port shares, and the figures below. Its figures come
+from the build of runs.csv row 121 (``make checks`` and the sign-off
+command), and the clock arrival and power tables give release 2.0's.
 
 Ports
 =====
@@ -68,10 +77,10 @@ outside's share of the period.
 ============== ================ ===========================================
 Interface      Clock            Delay outside the block (max, min 0)
 ============== ================ ===========================================
-bank           ``clk``          296 ps (40%)
-weights,       ``clk``          333 ps (45%)
+bank           ``clk``          40%: 266.8 ps (296 ps at 741 ps)
+weights,       ``clk``          45%: 300.2 ps (333 ps)
 descriptors
-partial sums   ``clk``          370 ps (50%)
+partial sums   ``clk``          50%: 333.5 ps (370 ps)
 ring           ``ring_clk``     2.5 ns
 scan           both             25% in, 5% out in capture, 25% of 10 ns
                                 in shift
@@ -94,28 +103,28 @@ interface's registers are those that its input ports reach and those that
 drive its output ports. Each register's arrival is taken midway between its
 early and late arrival, and the mean is over the interface's registers.
 
-Measured on the routed top of the release run (``make checks``):
+Measured on the routed top of release 2.0 (``make checks``, row 121):
 
 ================ ======== =========== ================= =================
 Interface        Clock    Registers   Slow (ps)         Fast (ps)
                                       mean (range)      mean (range)
 ================ ======== =========== ================= =================
-``bank_rdata``   clk      1,024       355.4 (351.2 to   225.3 (221.2 to
-                                      361.7)            230.3)
-``bank_req_*``   clk      144         353.9 (351.1 to   222.2 (219.5 to
-                                      363.6)            228.0)
-``wgt_*``,       clk      2,405       357.6 (350.2 to   226.5 (220.6 to
-``desc_*`` in                         363.5)            230.5)
-``wgt_ready``,   clk      2           361.1             227.7
+``bank_rdata``   clk      1,024       354.4 (345.7 to   224.9 (218.4 to
+                                      363.5)            231.3)
+``bank_req_*``   clk      144         361.9 (356.8 to   225.9 (222.5 to
+                                      366.1)            228.9)
+``wgt_*``,       clk      2,405       360.2 (348.2 to   228.4 (220.5 to
+``desc_*`` in                         376.7)            237.6)
+``wgt_ready``,   clk      2           362.6             227.9
 ``desc_ready``
-``psum_ready``   clk      23          351.8 (350.7 to   221.7 (221.1 to
-                                      354.6)            222.6)
-``psum_*`` out   clk      259         352.4 (342.4 to   223.5 (215.4 to
-                                      357.3)            228.2)
-ring in          ring_clk 24          70.5 (40.4 to     40.1 (23.0 to
-                                      85.8)             48.7)
-ring out         ring_clk 10          77.5 (40.5 to     43.9 (23.2 to
-                                      86.9)             49.2)
+``psum_ready``   clk      23          358.7 (355.7 to   230.8 (228.8 to
+                                      361.0)            232.9)
+``psum_*`` out   clk      259         363.0 (350.9 to   233.0 (224.0 to
+                                      368.3)            237.8)
+ring in          ring_clk 24          91.0 (61.3 to     52.9 (36.0 to
+                                      106.0)            61.5)
+ring out         ring_clk 10          103.9 (61.5 to    59.4 (36.2 to
+                                      114.7)            65.4)
 ================ ======== =========== ================= =================
 
 Clock pins
@@ -127,18 +136,18 @@ from the clock pin, on the routed netlists and parasitics of both levels.
 ============ ====================== ===================== =====================
 Clock pin    Registers              Slow corner           Fast corner
 ============ ====================== ===================== =====================
-``clk``      32,588 (top and tiles) insertion 372.1 ps,   insertion 233.6 ps,
-                                    skew 40.9 ps          skew 26.0 ps
-``ring_clk`` 120                    insertion 106.1 ps,   insertion 59.2 ps,
-                                    skew 65.7 ps          skew 36.2 ps
+``clk``      32,620 (top and tiles) insertion 379.8 ps,   insertion 239.2 ps,
+                                    skew 37.7 ps          skew 24.7 ps
+``ring_clk`` 129                    insertion 128.8 ps,   insertion 73.2 ps,
+                                    skew 68.0 ps          skew 38.6 ps
 ============ ====================== ===================== =====================
 
-
-At the slow corner the top's own ``clk`` registers arrive from 342.4 to
-372.1 ps (mean 355.0 ps), and each tile's over about 10 ps, from 357.8 to
-367.1 ps in ``u_tile_0`` to 331.3 to 340.6 ps in ``u_tile_4``. Insertion is the latest arrival and skew
-the spread over all registers of the clock, limits 650 ps and 120 ps. Both
-clock pins take a ``BUFx2_ASAP7_75t_L`` as driver in the block's timing.
+At the slow corner the top's own ``clk`` registers arrive from 343.7 to
+379.8 ps (mean 361.5 ps), and each tile's over about 8 ps, from 366.5 to
+374.1 ps in ``u_tile_0`` to 342.1 to 349.7 ps in ``u_tile_10``. Insertion is
+the latest arrival and skew the spread over all registers of the clock,
+limits 650 ps and 120 ps. Both clock pins take a ``BUFx2_ASAP7_75t_L`` as
+driver in the block's timing.
 
 Note that the input registers of the weights and descriptors include the
 weight FIFO's nine entries, which the ports write directly.
@@ -330,21 +339,26 @@ The sign-off command computes power at the typical corner from the activity
 of the bench run ``test=workload`` (the dilation-2 and stride-2 3x3 layer
 mix, 5.57 us of simulated time at a sustained throughput of 98.7%):
 
-======================== ===========
-Part                     Power
-======================== ===========
-top's own cells          53.64 mW (63.8 mW in release 1.0)
-twelve tiles             60.13 mW (5.01 mW each, from the tile's own run)
-whole block              113.76 mW (goal at most 114 mW; 123.9 in 1.0)
-======================== ===========
+======================== =============== ===============
+Part                     Release 2.0     Release 1.4
+======================== =============== ===============
+top's own cells          61.19 mW        53.67 mW
+twelve tiles             68.66 mW        59.90 mW
+                         (5.72 mW each)  (4.99 mW each)
+whole block              129.85 mW       113.57 mW
+goal                     at most 130 mW  at most 114 mW
+======================== =============== ===============
 
-``runs/top_power.rst`` gives the top's power by class and unit before and
-after each step of release 1.1.
+At the same energy a cycle, release 1.4's block would take 126.2 mW at
+667 ps; release 2.0 takes 3.6 mW more, for its tiles' larger netlist and
+SLVT share and the top's hold cells. ``runs/top_power.rst`` gives the top's
+power by class and unit before and after each step of release 1.1.
 
 The static drop is judged against a 3% budget for the supply, split as 2%
-for the top and 1% for the tile. The top measured 1.12% (7.9 mV), with
-ideal supplies at every M9 pin shape, and each tile 0.24% (1.7 mV) from its
-M5 pins, so the block uses 1.36% of the 3%. The chip's grid and bumps come
+for the top and 1% for the tile. In release 2.0 the top measured 1.28%
+(9.0 mV on VSS), with ideal supplies at every M9 pin shape, and each tile
+0.22% (1.5 mV) from its M5 pins, so the block uses 1.50% of the 3%
+(release 1.4: 1.12% and 0.24%). The chip's grid and bumps come
 on top of that.
 
 Spare cells and metal-only changes
