@@ -2,11 +2,95 @@
 Release notes
 =============
 
-Releases 1.0 to 1.4 are the 741 ps grade (1.35 GHz) of the block. Each was
-signed off on a fresh clone of its own commit, and each builds again from
-that commit with the installed tools. "Row N" is a row of ``runs/runs.csv``,
+Releases 1.0 to 1.4 are the 741 ps grade (1.35 GHz) of the block, and
+release 2.0 is the 667 ps grade (1.5 GHz). Each was signed off on a fresh
+clone of its own commit, and each builds again from that commit with the
+installed tools. "Row N" is a row of ``runs/runs.csv``,
 and "checks" is ``make checks`` (the project's own scripts,
 ``doc/checks.rst``) in the run named.
+
+Release 2.0
+===========
+
+Release 2.0 is commit ``be19d50``, the 1.5 GHz grade of the block and a
+drop-in for release 1.4. Release 1.4 stays the 741 ps part.
+
+What changed
+------------
+
+- Release 1.4's ring change is folded into the RTL (release 1.3's RTL with
+  its patch, ``make fold-diff`` empty), and the top's bench is release 1.4's,
+  run at 667 ps. The faults of review rows 3.1, 3.3 and 4 are rebased on the
+  folded node, row 2.2's fault is retired, and the top's configuration holds
+  those of cases 17 and 18 (eighteen in all).
+- Every delay in the constraints is a share of the functional period of
+  667 ps, the crossing bound and the tile's minimum input delay included.
+- The tile's die, core and pins come from release 1.3's tile
+  (``flow/oxb_tile/outline.txt``) and no longer from the netlist's area.
+  The tile's configuration has a fault that moves its clock pin.
+- The tile is synthesized at the tool's own SLVT price and high effort, and
+  its layout repair swaps Vt in place before any sizing. Hold uses delay
+  cells in both levels and is aimed at 14 ps (tile) and 22 ps (top) at global
+  route. SLVT is budgeted by level: tile 38%, top 5%, block 28%.
+- The power goal is 130 mW at 667 ps.
+- Release 1.4's ECO machinery left the head. The frozen tables start from
+  release 1.3's layout, built from ``a8294f6`` by ``make start``.
+
+The trials behind these choices, the worst paths by class and their causes
+are in ``runs/speed_grade.rst`` (rows 111 to 121).
+
+Release run
+-----------
+
+On a fresh clone of ``be19d50`` with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` took 58 min 9 s (row 122,
+beside a CI run). It built release 1.3's layout from its commit with both
+DEF hashes as recorded, both levels at 667 ps to GDS with the same DEF hashes
+as the build of row 121 (top ``9c338b51``, tile ``c08413ae``), the hand-off
+views, and ended SIGNOFF PASS at ``oxb_tile`` (29 passed) and ``oxb_top``
+(31 passed), with ``make checks`` and ``make own-checks`` PASS. The recorded
+figures equal those committed.
+
+``signoff run signoff/oxb_tile.toml --release`` on that build passed (30
+passed: frozen 4 of 4, faults 1 of 1, record 14 of 14; 258 s, row 123), and
+``signoff run signoff/oxb_top.toml --release`` after it passed too (32
+passed: frozen 7 of 7, goals 3 of 3 with power 129.85 mW, faults 18 of 18,
+record 18 of 18; 2,732 s, row 124). The deck ran on 130 of the top's 648
+windows, as in every release. CI (``.ci/run``) passed on a clean clone of
+``be19d50`` with an empty HOME folder beside it (``make test`` 1,125 s, row
+125). Later commits add documents and records only.
+
+Figures
+-------
+
+=========================================== ===================================
+Figure                                      Release 2.0 (row 121, equal in 122)
+=========================================== ===================================
+setup slack, slow corner                    tile +36.7 ps, top +5.1 ps,
+                                            flat +8.8 ps
+hold slack, fast corner                     tile +11.4 ps, top +12.0 ps,
+                                            flat +11.8 ps
+``clk`` insertion / skew, flat              379.8 / 37.7 ps (slow),
+                                            239.2 / 24.7 ps (fast)
+``ring_clk`` insertion / skew, flat         128.8 / 68.0 ps (slow),
+                                            73.2 / 38.6 ps (fast)
+power, workload at the typical corner       129.85 mW (goal 130)
+static drop                                 tile 0.22%, top 1.28%
+SLVT                                        tile 35.05%, top 2.46%,
+                                            block 23.52%
+tile utilization                            68.13%
+cells                                       179,417 (12 x 9,662 + 63,473)
+throughput, latency                         98.7%; 5 cycles to the operand
+                                            register, 11 to the first beat
+frozen (against release 1.3)                tile 4 of 4, top 7 of 7
+=========================================== ===================================
+
+Rebuilding
+----------
+
+In a fresh clone, ``git checkout be19d50``, ``make signoff THREADS=8``, then
+``signoff run signoff/oxb_tile.toml --release`` and, once it has ended,
+``signoff run signoff/oxb_top.toml --release``.
 
 Release 1.4
 ===========

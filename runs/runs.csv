@@ -120,3 +120,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 119,oxb_top,"667 ps trial: row 118 with hold repair keeping the setup margin (flat setup +2.5 ps on wgt_data[233]); taken back",+5.3,0.0,+13.6 (fast),,0,0,,63244,2.5,,be53135 + work,runs/speed_grade.rst
 120,both,"row 118 rebuilt in the main build folder, same figures; make path-classes on it",+10.2,0.0,+13.3 (fast),,0,0,,63485,2.5,,077e4e9,runs/speed_grade.rst
 121,both,"make signoff THREADS=8 SIGNOFF_FLAGS=--record on the build of row 120: SIGNOFF PASS at oxb_tile (29 passed: +36.7/+11.4 ps, 5.72 mW) and oxb_top (31 passed: +5.1/+12.0 ps, 129.85 mW, drop 1.28%); checks and own-checks PASS; flat +8.8/+11.8 ps",+5.1,0.0,+12.0 (fast),,0,0,10129.9 (no taps),63473,2.46,129.85,077e4e9 + work,runs/speed_grade.rst
+122,both,"release 2.0 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone with an empty build folder (58 min 9 s, beside CI): release 1.3 built from a8294f6 (hashes as recorded), both DEFs equal to row 121's, SIGNOFF PASS at oxb_tile (29) and oxb_top (31), checks and own-checks PASS",+5.1,0.0,+12.0 (fast),,0,0,10129.9 (no taps),63473,2.46,129.85,be19d50,runs/top_signoff.rst
+123,oxb_tile,"release 2.0 run: signoff --release on the build of row 122 (SIGNOFF PASS, 30 passed: frozen 4/4, faults 1/1, record 14/14; 258 s)",+36.7,0.0,+11.4 (fast),,0,0,1452.9 (no taps),9662,35.05,,be19d50,runs/tile_signoff.rst
+124,oxb_top,"release 2.0 run: signoff --release on the build of row 122 after row 123 (SIGNOFF PASS, 32 passed: frozen 7/7, goals 3/3, faults 18/18, record 18/18; 2,732 s)",+5.1,0.0,+12.0 (fast),,0,0,10129.9 (no taps),63473,2.46,129.85,be19d50,runs/top_signoff.rst
+125,both,"CI: .ci/run on a clean clone of be19d50 with an empty HOME (make test 1,125 s, exit 0), beside row 122",,,,,,,,,,,be19d50,README.md

@@ -133,3 +133,23 @@ SIGNOFF_FLAGS=--record`` ended SIGNOFF PASS (28 passed), and ``signoff run signo
 Own checks on the same build: utilization 67.94% (68.09% before), spare check PASS (5 of 5
 modules complete, no clocked spare, 22.3 um from any cell to a module), equivalence with the RTL
 (0 spare registers, none listed), scan shift through the four chains.
+
+Release 2.0 run: clean checkout of ``be19d50`` (rows 122 and 123)
+-----------------------------------------------------------------
+
+The tile at 667 ps, in release 1.3's outline and pins, synthesized at high effort and repaired by
+Vt swaps first (``runs/speed_grade.rst``). ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ended
+SIGNOFF PASS (29 passed), and ``signoff run signoff/oxb_tile.toml --release`` SIGNOFF PASS (30
+passed, 258 s), frozen against release 1.3's tile and with the fault of case 21 caught::
+
+   PASS  frozen       4 of 4 items passed, 25 s
+   PASS  faults       1 of 1 items passed, 49 s
+   PASS  record       14 of 14 items passed, 0 s
+   figures: synth_cells=7720 die_area_um2=2279.5 core_area_um2=2154.9 cell_area_um2=1452.9 power_mw=5.7221 period_ns=0.667 setup_slack_ns=0.036672 hold_slack_ns=0.011428
+   SIGNOFF PASS oxb_tile: 30 passed; not applicable: macros, antenna, rebuilt, levels
+
+The worst setup path runs from ``active_operand_q[3]`` into ``product_q[14]`` (+36.7 ps), and the
+worst hold path from ``scan_in[1]`` into ``operand_q[63]`` (+17.5 ps at the slow corner, +11.4 ps
+at the fast one). Own checks on the same build: utilization 68.13%, SLVT 35.05% against the
+tile's 38% budget, spare check PASS (5 of 5 modules complete, 60 cells, 22.2 um from any cell to a
+module), equivalence with the RTL, scan shift through the four chains.

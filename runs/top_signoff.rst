@@ -520,3 +520,29 @@ windows stopped 28, 32 and 35 by an error in its list of windows already covered
 Every wire segment, via and used cell of the ECO has thus been in a window that sign-off's DRC
 checked. ``make eco-drc-cover`` runs the four draws and the count again. This covers only the
 ECO's own shapes; the rest of the top is checked on each draw's 130 windows as before.
+
+Release 2.0 run: clean checkout of ``be19d50`` (rows 122 and 124)
+-----------------------------------------------------------------
+
+The top at 667 ps, laid out anew from the folded RTL with 774 spare cells, frozen against release
+1.3's top built from its commit. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ended SIGNOFF
+PASS (31 passed), and ``signoff run signoff/oxb_top.toml --release``, after the tile's, SIGNOFF
+PASS (32 passed, 2,732 s)::
+
+   PASS  frozen       7 of 7 items passed, 238 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       18 of 18 items passed, 616 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_cycles=7148 bench_sustained_pct=98.7 bench_latency_data_to_psum=11 synth_cells=37500 die_area_um2=62714 cell_area_um2=10130 power_mw=129.85 period_ns=0.667 setup_slack_ns=0.005115 hold_slack_ns=0.012008 max_delays_ns=0.667
+   SIGNOFF PASS oxb_top: 32 passed; not applicable: antenna, rebuilt
+
+From the same run::
+
+   setup/func/SS: 0.005115 ns (at least 0), desc_valid to u_feed.u_desc_queue.g_entry[0].value_q[0]$_DFF_P_/D
+   power_mw: 129.85 (at most 130)
+   drop/VSS: 1.2833 % (at most 2), 8.98 mV at u_tile_11 (296.244, 29.572)
+   port_skew/func/SS/clk: 0.016061 ns (at most 0.03335), 0 of 3862 port registers over
+
+The worst setup path is the input-port class of ``runs/speed_grade.rst``. The bench's twelve runs
+took 53 s in all, which sign-off notes as over its 40 s guidance. DRC ran on 130 of the die's 648
+windows (87,092 stock markers not judged), as in every release.

@@ -14,9 +14,9 @@ configuration. The design holds no SRAM. Releases 1.0 to 1.4 run at 1.35 GHz (74
 
 ## Targets and results
 
-Release 2.0's figures come from `make signoff` on the build of commit `077e4e9` with its records
-(row 121 of `runs/runs.csv`, `runs/speed_grade.rst`); the release run on a fresh clone is in the
-release notes. Release 1.4's come from its release run on a fresh clone of `142cd53` (rows 99 to
+Release 2.0's figures come from `make signoff` on the build of commit `077e4e9` (row 121 of
+`runs/runs.csv`, `runs/speed_grade.rst`), which the release run on a fresh clone of `be19d50`
+built again with the same DEF hashes and figures (rows 122 to 124). Release 1.4's come from its release run on a fresh clone of `142cd53` (rows 99 to
 105), for the tile and the ECO's top, and figures marked (1.3) are release 1.3's on the same cells.
 "Checks" is `make checks`, the project's own scripts (`doc/checks.rst`), with both levels timed
 flat.
@@ -49,7 +49,13 @@ Release 1.4's metal-only change is tabulated in its notes.
 
 ## Release 2.0
 
-Release 2.0 is the 1.5 GHz grade of the block, closed with a 667 ps core clock for the chip's next
+Release 2.0 is commit `be19d50`, the current release. On a fresh clone with an empty build folder,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` ended SIGNOFF PASS at `oxb_tile` and `oxb_top` with
+every own check passing (row 122, 58 minutes), and `signoff run signoff/NAME.toml --release` then
+passed at `oxb_tile` (row 123) and, after it, at `oxb_top` (row 124: frozen, goals, faults 18 of
+18, record). CI passed on a clean clone of the same commit (row 125, `make test` 1,125 s).
+
+It is the 1.5 GHz grade of the block, closed with a 667 ps core clock for the chip's next
 derivative, and a drop-in for release 1.4: the same function, ports and cycle behaviour, pins, pin
 order, outline, tile places and M8, V8 and M9, held against release 1.3's layout built from its
 commit (`make start`, both DEF hashes as recorded). Release 1.4's ring change is folded into the
@@ -86,6 +92,8 @@ These weaknesses are known.
 - The bench has one ring node and leaves some reset-edge cases of the ring unjudged (release 1.4
   notes). Its twelve runs are combined (sign-off's most), so a later test sees another random
   stream and clock phase than alone, and bank requests of read-back windows are not compared.
+  At 667 ps they take 52 to 53 s in sign-off, over its 40 s guidance, which slows its gate
+  simulation and mutants but fails nothing (the watchdogs count core cycles).
 - The operand latency is measured only outside sign-off (`make bench-probe`), and a word loaded
   twice in a row counts once.
 - The tile bench checks the drain during reset only from the third reset of `test=reset` on. The
