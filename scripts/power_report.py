@@ -5,6 +5,7 @@ import argparse
 import collections
 import csv
 import gzip
+import json
 import os
 import re
 import sys
@@ -202,6 +203,11 @@ CLASSES = [
     "clock tree", "clock gates", "flops", "repair and wire buffers", "port buffers",
     "hold cells", "logic: inverters and buffers of synthesis", "logic", "macro", "physical",
 ]
+HOLD_KINDS = ["hold cells: input ports", "hold cells: scan SI", "hold cells: core"]
+BREAKDOWN = [k for c in CLASSES for k in (HOLD_KINDS if c == "hold cells" else [c])]
+
+VT = re.compile(r"_ASAP7_75t_(L|SL|R)$")
+VT_NAMES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 
 
 def unit_of(name, depth):
@@ -211,6 +217,187 @@ def unit_of(name, depth):
         return None
     parts = [re.sub(r"\[\d+\]", "[*]", p) for p in parts]
     return ".".join(parts[:depth])
+
+
+def read_figure(run, name, required=True):
+    """A figure of sign-off's report of a run, from its figures or its power check."""
+    path = os.path.join(run, "report.json")
+    with open_text(path) as f:
+        try:
+            report = json.load(f)
+        except ValueError:
+            fail(f"'{path}' is not JSON")
+    value = report.get("figures", {}).get(name)
+    if value is None:
+        value = report.get("checks", {}).get("power", {}).get("figures", {}).get(name, {}).get("value")
+    if not isinstance(value, (int, float)):
+        if required:
+            fail(f"no figure {name} in '{path}'")
+        return report.get("top"), None
+    return report.get("top"), float(value)
+
+
+def read_breakdown(path):
+    """Breakdown and Vt lines of a level's TSV, as this script writes them."""
+    total, breakdown, vt = None, {}, {}
+    with open_text(path) as f:
+        for line in f:
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if fields[0] == "total" and len(fields) == 2:
+                    total = float(fields[1])
+                elif fields[0] == "breakdown" and len(fields) == 7:
+                    breakdown[fields[1]] = [int(fields[2])] + [float(v) for v in fields[3:]]
+                elif fields[0] == "vt" and len(fields) == 5:
+                    vt[fields[1]] = [int(fields[2]), float(fields[3]), float(fields[4])]
+                elif fields[0] not in ("class", "unit"):
+                    raise ValueError
+            except ValueError:
+                fail(f"unparsed line in '{path}': {line.rstrip()[:120]}")
+    if total is None or not breakdown or not vt:
+        fail(f"'{path}' has no total, breakdown or Vt lines (written by an older script?)")
+    summed = sum(a[4] for a in breakdown.values())
+    if abs(summed - total) > 0.0006:
+        fail(f"the breakdown of '{path}' adds up to {summed:.4f} mW, not its total {total:.3f} mW")
+    return breakdown, vt
+
+
+def read_summary(path):
+    """Class, Vt and total lines of an earlier block summary."""
+    total, classes, vt = None, {}, {}
+    with open_text(path) as f:
+        for line in f:
+            fields = line.rstrip("\n").split("\t")
+            if not line.strip() or line.startswith("#"):
+                continue
+            try:
+                if fields[0] == "total" and len(fields) == 3:
+                    total = (float(fields[1]), int(fields[2]))
+                elif fields[0] == "class" and len(fields) == 11:
+                    classes[fields[1]] = (float(fields[2]), int(fields[3]))
+                elif fields[0] == "vt" and len(fields) == 5:
+                    vt[fields[1]] = (int(fields[2]), float(fields[3]), float(fields[4]))
+                elif fields[0] not in ("tiles", "signoff"):
+                    raise ValueError
+            except ValueError:
+                fail(f"unparsed line in '{path}': {line.rstrip()[:120]}")
+    if total is None or not classes:
+        fail(f"'{path}' has no total or class lines")
+    summed = sum(mw for mw, cells in classes.values())
+    if abs(summed - total[0]) > 0.0001 * (len(classes) + 1):
+        fail(f"the classes of '{path}' add up to {summed:.4f} mW, not its total {total[0]:.4f} mW")
+    return total, classes, vt
+
+
+def block_summary(args, top, top_vt, tile_name, tiles, tile_mw):
+    """The top's own cells and every tile at its own run's table, held to sign-off's total."""
+    tile, tile_vt = read_breakdown(args.tile_tsv)
+    unknown = [c for c in tile if c not in BREAKDOWN]
+    if unknown:
+        fail(f"unknown classes in '{args.tile_tsv}': {unknown}")
+    _, signoff_mw = read_figure(args.signoff, "power_mw")
+    _, macro_mw = read_figure(args.signoff, "macro_power_mw", required=False)
+
+    # Block by class
+    # The top's macro class is the tiles' Liberty views, which every tile's own table replaces.
+    zero = [0, 0.0, 0.0, 0.0, 0.0]
+    liberty = top.get("macro", zero)
+    if liberty[0] != tiles:
+        fail(f"the top holds {liberty[0]} macros, of which {tiles} are {tile_name}")
+    rows = []
+    for c in BREAKDOWN:
+        if c == "macro" or (c not in top and c not in tile):
+            continue
+        t, u = top.get(c, zero), tile.get(c, zero)
+        rows.append((c, t, u, [t[i] + tiles * u[i] for i in range(5)]))
+    top_total = [sum(r[1][i] for r in rows) for i in range(5)]
+    tile_total = [sum(r[2][i] for r in rows) for i in range(5)]
+    block_total = [sum(r[3][i] for r in rows) for i in range(5)]
+
+    if abs(tile_total[4] - tile_mw) > 0.005:
+        fail(f"the tile's table adds up to {tile_total[4]:.4f} mW, and its run reports {tile_mw:.4f} mW")
+    difference = block_total[4] - signoff_mw
+    if abs(difference) > 0.05:
+        counted = f"{macro_mw / tiles:.3f} mW a tile" if macro_mw is not None else "no macro figure"
+        fail(f"the block adds up to {block_total[4]:.3f} mW against sign-off's {signoff_mw:.3f} mW "
+             f"({difference:+.3f} mW); the tile's table reads {tile_total[4]:.3f} mW and its run "
+             f"{tile_mw:.3f} mW, the top's run counted {counted}")
+
+    lines = []
+    w = lines.append
+    w(f"Whole-block power: the top's own cells from '{args.signoff}' and {tiles} times {tile_name} "
+      f"from '{args.tile_run}'.")
+    w("")
+    w(f"The top's instance table counts each {tile_name} only by its Liberty view "
+      f"({liberty[4]:.3f} mW for all {tiles}).")
+    w("That part is left out, and every tile counts with the instance table of the tile's own run")
+    w(f"({tile_total[4]:.3f} mW, and that run reports {tile_mw:.3f} mW). Sign-off's top run counts each tile "
+      f"with its own run's power")
+    if macro_mw is not None:
+        w(f"too ({macro_mw:.3f} mW for the {tiles}, {macro_mw / tiles:.3f} mW a tile).")
+    else:
+        w("too, but its report gives no macro figure.")
+    w("")
+    w(f"{'':44s} {'top':>16s} {'one tile':>15s} {'block':>16s}")
+    w(f"{'class':44s} {'cells':>7s} {'mW':>8s} {'cells':>6s} {'mW':>8s} {'cells':>7s} {'mW':>8s} "
+      f"{'internal':>8s} {'switching':>9s} {'leakage':>8s} {'share':>6s}")
+    for c, t, u, b in rows + [("total", top_total, tile_total, block_total)]:
+        w(f"{c:44s} {t[0]:7d} {t[4]:8.3f} {u[0]:6d} {u[4]:8.3f} {b[0]:7d} {b[4]:8.3f} "
+          f"{b[1]:8.3f} {b[2]:9.3f} {b[3]:8.4f} {100 * b[4] / block_total[4]:5.1f}%")
+    w("")
+    w(f"Sign-off's power_mw of the top run: {signoff_mw:.3f} mW, {difference:+.4f} mW from the block's "
+      f"total (at most 0.05 mW allowed).")
+
+    # Block by Vt
+    vt = {name: [a[i] + tiles * tile_vt.get(name, [0, 0.0, 0.0])[i] for i in range(3)]
+          for name, a in top_vt.items()}
+    vt_cells = sum(a[0] for a in vt.values())
+    vt_leakage = sum(a[1] for a in vt.values())
+    w("")
+    w(f"{'Vt (cell name suffix; no physical cells)':44s} {'cells':>7s} {'share':>7s} {'leakage':>8s} {'mW':>8s}")
+    for name, a in vt.items():
+        w(f"{name:44s} {a[0]:7d} {100 * a[0] / max(vt_cells, 1):6.1f}% {a[1]:8.4f} {a[2]:8.3f}")
+    w(f"SLVT share of leakage: {100 * vt['SLVT'][1] / vt_leakage if vt_leakage else 0:.1f}%")
+
+    # Against an earlier summary
+    if args.compare:
+        before_total, before, before_vt = read_summary(args.compare)
+        after = {c: (b[4], b[0]) for c, t, u, b in rows}
+        w("")
+        w(f"Against '{args.compare}'")
+        w(f"{'class':44s} {'cells':>7s} {'cells':>7s} {'mW':>8s} {'mW':>8s} {'change':>8s}")
+        w(f"{'':44s} {'before':>7s} {'after':>7s} {'before':>8s} {'after':>8s} {'mW':>8s}")
+        names = [c for c in BREAKDOWN if c in after or c in before]
+        names += [c for c in before if c not in names]
+        for c in names + ["total"]:
+            if c == "total":
+                old, new = before_total, (block_total[4], block_total[0])
+            else:
+                old, new = before.get(c, (0.0, 0)), after.get(c, (0.0, 0))
+            change = new[0] - old[0] if abs(new[0] - old[0]) >= 0.0005 else 0.0
+            w(f"{c:44s} {old[1]:7d} {new[1]:7d} {old[0]:8.3f} {new[0]:8.3f} {change:+8.3f}")
+        for name, a in vt.items():
+            old = before_vt.get(name, (0, 0.0, 0.0))
+            change = a[1] - old[1] if abs(a[1] - old[1]) >= 0.00005 else 0.0
+            w(f"{'leakage, ' + name:44s} {old[0]:7d} {a[0]:7d} {old[1]:8.4f} {a[1]:8.4f} {change:+8.4f}")
+
+    os.makedirs(os.path.dirname(os.path.abspath(args.summary)), exist_ok=True)
+    with open(args.summary, "w") as f:
+        f.write("\n".join(lines) + "\n")
+    with open(args.summary_tsv, "w") as f:
+        f.write(f"# generated by scripts/power_report.py (make power-report POWER_TOP_RUN={args.signoff} "
+                f"POWER_TILE_RUN={args.tile_run}), {tiles} x {tile_name} at the tile run's own table\n")
+        f.write(f"tiles\t{tile_name}\t{tiles}\n")
+        f.write(f"total\t{block_total[4]:.4f}\t{block_total[0]}\n")
+        for c, t, u, b in rows:
+            f.write(f"class\t{c}\t{b[4]:.4f}\t{b[0]}\t{b[1]:.4f}\t{b[2]:.4f}\t{b[3]:.4f}\t"
+                    f"{t[4]:.4f}\t{t[0]}\t{u[4]:.4f}\t{u[0]}\n")
+        for name, a in vt.items():
+            f.write(f"vt\t{name}\t{a[0]}\t{a[1]:.4f}\t{a[2]:.4f}\n")
+        f.write(f"signoff\t{signoff_mw:.4f}\n")
+    print("\n".join(lines))
+    print(f"power-report: PASS, block {block_total[4]:.3f} mW against sign-off's {signoff_mw:.3f} mW, "
+          f"written to {args.summary}")
 
 
 def main():
@@ -224,7 +411,23 @@ def main():
     ap.add_argument("--out", required=True)
     ap.add_argument("--tsv", help="class and unit figures, one per line, for comparing runs")
     ap.add_argument("--spares", help="spare list of the insertion stage; its cells get classes of their own")
+    ap.add_argument("--tile-run", help="sign-off output folder of the tile; with --tile-tsv, the top's run "
+                    "also writes the whole block's summary")
+    ap.add_argument("--tile-tsv", help="the tile's TSV from this script")
+    ap.add_argument("--summary", help="whole-block summary (text)")
+    ap.add_argument("--summary-tsv", help="whole-block summary, one class a line")
+    ap.add_argument("--compare", help="an earlier whole-block summary TSV to set beside this one")
     args = ap.parse_args()
+    block = [args.tile_run, args.tile_tsv, args.summary, args.summary_tsv]
+    if any(block) and not all(block):
+        fail("--tile-run, --tile-tsv, --summary and --summary-tsv go together")
+    if args.compare and not args.summary:
+        fail("--compare needs the whole-block summary")
+
+    # A failed summary must not leave the last good one behind
+    for path in (args.summary, args.summary_tsv):
+        if path and os.path.exists(path):
+            os.remove(path)
 
     power = read_power(os.path.join(args.signoff, "power", "instances.tsv"))
     activity = read_activity(os.path.join(args.signoff, "activity", "activity.tcl"))
@@ -350,6 +553,73 @@ def main():
         by_unit[u]["total"] += v[4]
         unit_count[u] += 1
 
+    # Hold cells by kind
+    # A chain runs through hold cells and port buffers only. One that starts at an input port counts
+    # there even where it ends at a scan flop's SI pin (scan_in).
+    chain = {"hold cells", "port buffers"}
+
+    def starts_at_port(inst):
+        for _ in range(200):
+            if not in_nets.get(inst):
+                return False
+            drv = driver_of_net.get(in_nets[inst][0])
+            if drv is None:
+                return False
+            if drv[0] == "PIN":
+                return True
+            if cls.get(drv[0]) not in chain:
+                return False
+            inst = drv[0]
+        return False
+
+    def ends_at_scan_in(inst):
+        frontier, seen, ends = [inst], {inst}, []
+        while frontier:
+            following = []
+            for current in frontier:
+                for net in out_net.get(current, []):
+                    for load, pin in loads_of_net.get(net, []):
+                        if load != "PIN" and cls.get(load) in chain:
+                            if load not in seen:
+                                seen.add(load)
+                                following.append(load)
+                        else:
+                            ends.append((cells.get(load, "PIN"), pin))
+            frontier = following
+        return bool(ends) and all(cell.startswith("SDFH") and pin == "SI" for cell, pin in ends)
+
+    kind = dict(cls)
+    for n, c in cls.items():
+        if c == "hold cells":
+            if starts_at_port(n):
+                kind[n] = "hold cells: input ports"
+            elif ends_at_scan_in(n):
+                kind[n] = "hold cells: scan SI"
+            else:
+                kind[n] = "hold cells: core"
+
+    by_kind = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for n, v in power.items():
+        a = by_kind[kind[n]]
+        a[0] += 1
+        for i in range(1, 5):
+            a[i] += v[i]
+
+    # Leakage by Vt of the ASAP7 cell name
+    by_vt = {name: [0, 0.0, 0.0] for name in VT_NAMES.values()}
+    for n, v in power.items():
+        if cls[n] in ("physical", "macro"):
+            continue
+        m = VT.search(v[0])
+        if not m:
+            fail(f"no Vt in the cell name {v[0]} of {n}")
+        a = by_vt[VT_NAMES[m.group(1)]]
+        a[0] += 1
+        a[1] += v[3]
+        a[2] += v[4]
+    vt_cells = sum(a[0] for a in by_vt.values())
+    vt_leakage = sum(a[1] for a in by_vt.values())
+
     freq = 1.0 / (args.period_ns * 1e-9)
 
     def toggles(net):
@@ -387,6 +657,18 @@ def main():
         a = by_class[c]
         w(f"{c:44s} {a[0]:7d} {a[4] * 1e3:8.2f} {a[1] * 1e3:9.2f} {a[2] * 1e3:9.2f} {a[3] * 1e3:8.3f}")
     w("")
+    kind_start = len(lines)
+    w(f"{'hold cells by kind':44s} {'cells':>7s} {'mW':>8s} {'internal':>9s} {'switching':>9s} {'leakage':>8s}")
+    for c in HOLD_KINDS:
+        a = by_kind[c]
+        w(f"{c:44s} {a[0]:7d} {a[4] * 1e3:8.2f} {a[1] * 1e3:9.2f} {a[2] * 1e3:9.2f} {a[3] * 1e3:8.3f}")
+    w("")
+    w(f"{'Vt (cell name suffix; no physical cells)':44s} {'cells':>7s} {'share':>7s} {'leakage':>8s} {'mW':>8s}")
+    for name, a in by_vt.items():
+        w(f"{name:44s} {a[0]:7d} {100 * a[0] / max(vt_cells, 1):6.1f}% {a[1] * 1e3:8.4f} {a[2] * 1e3:8.2f}")
+    w(f"SLVT share of leakage: {100 * by_vt['SLVT'][1] / vt_leakage if vt_leakage else 0:.1f}%")
+    w("")
+    kind_lines = len(lines) - kind_start
     short = {"clock tree": "clk", "clock gates": "icg", "flops": "flops",
              "repair and wire buffers": "repair", "port buffers": "port", "hold cells": "hold",
              "logic: inverters and buffers of synthesis": "syn-inv", "logic": "logic", "macro": "macro"}
@@ -394,7 +676,8 @@ def main():
     w(f"{'unit (buffers count to the unit their chain starts from)':58s} {'cells':>6s} {'mW':>7s} "
       + " ".join(f"{short[c]:>7s}" for c in order))
     for u, a in sorted(by_unit.items(), key=lambda x: -x[1]["total"]):
-        if a["total"] < 0.0005 * total and len(lines) > 60:
+        # small units are cut after as many lines as before the hold and Vt tables
+        if a["total"] < 0.0005 * total and len(lines) - kind_lines > 60:
             continue
         w(f"{u:58s} {unit_count[u]:6d} {a['total'] * 1e3:7.2f} "
           + " ".join(f"{a.get(c, 0.0) * 1e3:7.2f}" for c in order))
@@ -474,8 +757,23 @@ def main():
                     f.write(f"class\t{c}\t{by_class[c][4] * 1e3:.3f}\t{by_class[c][0]}\n")
             for u, a in sorted(by_unit.items(), key=lambda x: -x[1]["total"]):
                 f.write(f"unit\t{u}\t{a['total'] * 1e3:.3f}\t{unit_count[u]}\n")
+            for c in BREAKDOWN:
+                if c in by_kind or c in HOLD_KINDS:
+                    a = by_kind[c]
+                    f.write(f"breakdown\t{c}\t{a[0]}\t" + "\t".join(f"{v * 1e3:.6f}" for v in a[1:]) + "\n")
+            for name, a in by_vt.items():
+                f.write(f"vt\t{name}\t{a[0]}\t{a[1] * 1e3:.6f}\t{a[2] * 1e3:.6f}\n")
     print("\n".join(lines[:40]))
     print(f"power-report: PASS, {len(power)} instances, {len(nets)} nets, written to {args.out}")
+
+    if args.summary:
+        tile_name, tile_mw = read_figure(args.tile_run, "power_mw")
+        tiles = sum(1 for v in power.values() if v[0] == tile_name)
+        if not tiles:
+            fail(f"the top's power table holds no instance of {tile_name}, the tile run's design")
+        top = {c: [a[0]] + [v * 1e3 for v in a[1:]] for c, a in by_kind.items()}
+        top_vt = {c: [a[0], a[1] * 1e3, a[2] * 1e3] for c, a in by_vt.items()}
+        block_summary(args, top, top_vt, tile_name, tiles, tile_mw)
 
 
 if __name__ == "__main__":
