@@ -146,7 +146,7 @@ path-classes: $(CHECK_FLAT_INPUTS)
 
 .PHONY: path-classes-one
 path-classes-one:
-	$(call check_one,MODE=func CORNER=$(CHECK_CORNER) REPORT=$(CHECK_OUT)/path_classes_$(CHECK_CORNER).txt $(CHECK_FLAT_ENV) $(CHECK_TIMING_RUN) scripts/path_classes.tcl,$(CHECK_OUT)/path-classes-$(CHECK_CORNER).log)
+	$(call check_one,MODE=func CORNER=$(CHECK_CORNER) REPORT=$(CHECK_OUT)/path_classes_$(CHECK_CORNER).txt DETAILS=$(CHECK_OUT)/port_paths_$(CHECK_CORNER).rpt $(CHECK_FLAT_ENV) $(CHECK_TIMING_RUN) scripts/path_classes.tcl,$(CHECK_OUT)/path-classes-$(CHECK_CORNER).log)
 
 # Hold buffers of the top by the paths they delay, after the tree and after routing. A record for
 # runs/, with no limit.

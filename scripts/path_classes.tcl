@@ -40,6 +40,8 @@ proc path_class {start end start_clock end_clock} {
 set report [env_or REPORT ""]
 need_files [file dirname $report]
 set out [open $report w]
+set details [env_or DETAILS ""]
+if {$details ne ""} { set details [open $details w] }
 puts $out "# Worst path of each class, both levels flat, mode [env_or MODE func], [env_or CORNER slow] corner"
 puts $out "# side class worst_slack_ps endpoints_under_30ps worst_endpoint worst_startpoint"
 foreach {side count_name} {max setup min hold} {
@@ -69,6 +71,22 @@ foreach {side count_name} {max setup min hold} {
         puts $out [format "%s | %s | %.1f | %d | %s | %s" $count_name [lindex $row 0] $slack $under $end $start]
     }
     item "${count_name}_paths_read" [expr {[llength $paths] > 0}] [llength $paths] "above 0"
+
+    # Clock terms of the port classes' worst paths
+    if {$details ne ""} {
+        foreach class [dict keys $worst] {
+            if {![string match "input ports *" $class] && ![string match "output ports *" $class]} continue
+            lassign [dict get $worst $class] slack under end start
+            puts $details "==== $count_name | $class | [format %.1f $slack] ps"
+            set from [expr {[get_ports -quiet $start] ne "" ? [get_ports $start] : [get_pins $start]}]
+            set to [expr {[get_ports -quiet $end] ne "" ? [get_ports $end] : [get_pins $end]}]
+            with_output_to_variable text {
+                report_checks -path_delay $side -from $from -to $to -format full_clock_expanded -fields {slew cap fanout} -digits 1
+            }
+            puts $details $text
+        }
+    }
 }
 close $out
+if {$details ne ""} { close $details }
 finish
