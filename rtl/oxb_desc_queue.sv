@@ -76,8 +76,11 @@ module oxb_desc_queue
 
     assign fill = push && push_slot == COUNT_BITS'(k);
 
+    // The shift select leaves desc_valid out, so that the port reaches the entries only through
+    // the clock gate. A slot at push_slot with no push is empty after the pop, so it may take the
+    // port's bits instead of its (equally empty) neighbour's.
     if (k < DESC_DEPTH - 1) begin : g_shift
-      assign next_entry = head_pop && !fill ? entry_q[k+1] : desc_data[KEEP_BITS-1:0];
+      assign next_entry = head_pop && push_slot != COUNT_BITS'(k) ? entry_q[k+1] : desc_data[KEEP_BITS-1:0];
     end else begin : g_last
       assign next_entry = desc_data[KEEP_BITS-1:0];
     end

@@ -30,19 +30,22 @@ $(START_TILE_DEF): $(START_TOP_DEF)
 .PHONY: start fold-diff
 start: $(START_TOP_DEF)
 
-# Release 1.3's RTL and top bench with release 1.4's patches, from the two commits
-$(FOLD_DIR)/patched: $(START_DIR)/.git
+# Release 1.3's RTL and top bench with release 1.4's patches, from the two commits, and release
+# 2.1's change to the descriptor queue
+$(FOLD_DIR)/patched: $(START_DIR)/.git runs/rtl_2.1.patch
 	rm -rf $(FOLD_DIR)
 	mkdir -p $(FOLD_DIR)
 	cp -r $(START_DIR)/rtl $(START_DIR)/tb $(FOLD_DIR)/
 	git show $(ECO_COMMIT):eco/rtl.patch | patch -p1 -s -d $(FOLD_DIR)
 	git show $(ECO_COMMIT):eco/bench.patch | patch -p1 -s -d $(FOLD_DIR)
+	patch -p1 -s -d $(FOLD_DIR) < runs/rtl_2.1.patch
 	touch $@
 
 # The folded sources against those copies; runs/fold_diff.txt holds its output
 fold-diff: $(FOLD_DIR)/patched
 	@echo "# rtl/ and tb/oxb_top_tb.sv against release 1.3's (commit $(START_COMMIT))"
-	@echo "# with release 1.4's eco/rtl.patch and eco/bench.patch (commit $(ECO_COMMIT)) applied"
+	@echo "# with release 1.4's eco/rtl.patch and eco/bench.patch (commit $(ECO_COMMIT)) applied,"
+	@echo "# then release 2.1's runs/rtl_2.1.patch"
 	@status=0; \
 	diff -r rtl $(FOLD_DIR)/rtl || status=1; \
 	diff tb/oxb_top_tb.sv $(FOLD_DIR)/tb/oxb_top_tb.sv || status=1; \
