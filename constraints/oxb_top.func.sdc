@@ -34,11 +34,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Layout flow only
+# The whole block's mean clock arrival, with the tiles' registers, lies port_hold_offset (ps)
+# before the top's own at the fast corner. The flow times the core inputs' hold from there, so
+# that their padding is aimed at the flat figure. Sign-off reads a minimum delay of 0.
+set input_min [expr {[info exists ::port_hold_offset] ? -$::port_hold_offset : 0}]
+
 # Activation buffer, west edge
 set bank_in [get_ports {bank_rdata[*]}]
 set bank_out [get_ports {bank_req_valid[*] bank_req_addr[*]}]
 set_input_delay {*}$core -max [expr {0.40 * $period}] $bank_in
-set_input_delay {*}$core -min 0 $bank_in
+set_input_delay {*}$core -min $input_min $bank_in
 set_output_delay {*}$core -max [expr {0.40 * $period}] $bank_out
 set_output_delay {*}$core -min 0 $bank_out
 
@@ -46,7 +52,7 @@ set_output_delay {*}$core -min 0 $bank_out
 set stream_in [get_ports {wgt_valid wgt_data[*] desc_valid desc_data[*]}]
 set stream_out [get_ports {wgt_ready desc_ready}]
 set_input_delay {*}$core -max [expr {0.45 * $period}] $stream_in
-set_input_delay {*}$core -min 0 $stream_in
+set_input_delay {*}$core -min $input_min $stream_in
 set_output_delay {*}$core -max [expr {0.45 * $period}] $stream_out
 set_output_delay {*}$core -min 0 $stream_out
 
@@ -54,7 +60,7 @@ set_output_delay {*}$core -min 0 $stream_out
 set psum_in [get_ports {psum_ready}]
 set psum_out [get_ports {psum_valid psum_first psum_last psum_data[*]}]
 set_input_delay {*}$core -max [expr {0.50 * $period}] $psum_in
-set_input_delay {*}$core -min 0 $psum_in
+set_input_delay {*}$core -min $input_min $psum_in
 set_output_delay {*}$core -max [expr {0.50 * $period}] $psum_out
 set_output_delay {*}$core -min 0 $psum_out
 
@@ -72,7 +78,7 @@ set_output_delay {*}$ring -min 0 $ring_out
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max [expr {0.25 * $period}] $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -min $input_min $core_scan_in
 set_output_delay {*}$core -max [expr {0.05 * $period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max [expr {0.25 * $ring_period}] [get_ports {scan_in[8]}]

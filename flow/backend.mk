@@ -5,9 +5,9 @@
 BUILD ?= build
 BACKEND_TILE := $(BUILD)/oxb_tile
 
-# The tile's last netlist for equivalence and the scan simulation is the detailed route's, the
-# last stage that CI runs.
-LAST_STAGE_oxb_tile ?= 8_route
+# The tile's last netlist for equivalence and the scan simulation is that of the Vt recovery
+# after detailed routing, which changes only cell masters.
+LAST_STAGE_oxb_tile ?= 8_vt
 
 # A stage reruns when the content of its script, settings or inputs changes.
 # $(1) level, $(2) stage, $(3) script, $(4) database before, $(5) other committed inputs
@@ -22,17 +22,18 @@ endef
 # The ECO runs only where the routed database misses timing or has router violations. Else the
 # routed database goes on unchanged.
 # $(1) level
+# $(2) is the stage that the ECO starts from, 8_route unless a level has a stage after routing.
 define backend_eco
 $(BUILD)/$(1)/9_eco.sum: FORCE
 	$$(call stamp,flow/eco.tcl $$(FLOW_COMMON) flow/$(1)/settings.tcl constraints/$(1).func.sdc,)
 
-$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.sum $(BUILD)/$(1)/8_route.odb
+$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.sum $(BUILD)/$(1)/$(or $(2),8_route).odb
 	@if awk '($$$$1 ~ /_wns_/ && $$$$2 < 0) || ($$$$1 == "router_violations" && $$$$2 > 0) { found = 1 } END { exit !found }' $(BUILD)/$(1)/8_route.rpt; then \
 	    echo "$(1): routed database has violations, running the ECO"; \
-	    $$(call logged,DESIGN=$(1) BUILD=$(BUILD)/$(1) BLOCKS="$$(BLOCKS_$(1))" $$(PNR_RUN) flow/eco.tcl,$(BUILD)/$(1)/9_eco.log); \
+	    $$(call logged,DESIGN=$(1) BUILD=$(BUILD)/$(1) ECO_FROM=$(or $(2),8_route) BLOCKS="$$(BLOCKS_$(1))" $$(PNR_RUN) flow/eco.tcl,$(BUILD)/$(1)/9_eco.log); \
 	else \
 	    echo "$(1): routed database meets timing with no router violations, ECO not run" | tee $(BUILD)/$(1)/9_eco.log; \
-	    cp $(BUILD)/$(1)/8_route.odb $$@; \
+	    cp $(BUILD)/$(1)/$(or $(2),8_route).odb $$@; \
 	fi
 endef
 
@@ -67,7 +68,8 @@ endef
 # Tile
 $(eval $(call backend_stage,oxb_tile,7_cts,flow/cts.tcl,$(BACKEND_TILE)/6_place.odb,constraints/oxb_tile.func.sdc tools/cts_hooks.tcl))
 $(eval $(call backend_stage,oxb_tile,8_route,flow/route.tcl,$(BACKEND_TILE)/7_cts.odb,constraints/oxb_tile.func.sdc))
-$(eval $(call backend_eco,oxb_tile))
+$(eval $(call backend_stage,oxb_tile,8_vt,flow/vt_recover.tcl,$(BACKEND_TILE)/8_route.odb,constraints/oxb_tile.func.sdc))
+$(eval $(call backend_eco,oxb_tile,8_vt))
 $(eval $(call backend_final,oxb_tile))
 
 $(BACKEND_TILE)/8_route.rpt $(BACKEND_TILE)/8_route.def: $(BACKEND_TILE)/8_route.odb

@@ -37,9 +37,11 @@ proc open_stage {name} {
 
 # Constraints for the flow: scan_en stays free, so that shift paths are timed too.
 proc read_flow_constraints {} {
-    global design platform_dir layout_dont_use
+    global design platform_dir layout_dont_use input_hold_offset
     set ::scan_free 1
+    if {[info exists input_hold_offset]} { set ::port_hold_offset $input_hold_offset }
     read_sdc constraints/$design.func.sdc
+    unset -nocomplain ::port_hold_offset
     source $platform_dir/setRC.tcl
     set_dont_use $layout_dont_use
 }

@@ -1,7 +1,7 @@
 # ECO on the routed database: setup and hold repair on extracted wires, routed incrementally
 
 source flow/common.tcl
-open_stage 8_route
+open_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "8_route"}]
 
 # Slow and fast corners in one session, as in the clock tree stage
 foreach lib [concat [corner_libs FF] $block_fast_libs] {
@@ -15,20 +15,40 @@ read_flow_constraints
 set slow [lindex [get_scenes slow] 0]
 set fast [lindex [get_scenes fast] 0]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/9_eco_before.spef
-read_spef $build/9_eco_before.spef
+# The routing stage's extracted wires. Extracting here would drop the router's patches from the
+# database that this stage writes.
+read_spef $build/8_route.spef
 puts [format "before: setup WNS %.1f ps, hold WNS at the fast corner %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
 
 # Repair
 # Fill cells come out first, so that new and resized cells find room, and go back at the end.
 remove_fillers
+set block [ord::get_db_block]
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 detailed_placement
 check_placement
+
+# Nets of new, moved or resized cells lose their wires, so that the router routes them afresh.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 file delete -force $build/9_eco_drc.rpt

@@ -95,11 +95,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the top's own flops join the tile chains after global placement"
 
-# The project's power goal on the workload at 667 ps, the twelve tiles by their own runs included:
-# about release 1.4's energy a cycle (86.7 pJ against 84.1)
+# The project's power goal on the workload at 667 ps, the twelve tiles by their own runs included,
+# from release 2.1 (85.4 pJ a cycle). Release 1.4's 84.1 pJ, 126.2 mW at 667 ps, is the aim.
 [[goal]]
 figure = "power_mw"
-max = 130.0
+max = 128.0
 
 # Release 2.0 lays the top out again at 667 ps. Its start is release 1.3's top, built from commit
 # a8294f6 by make start; release 1.4's metal-only change left these unchanged.

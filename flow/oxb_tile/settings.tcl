@@ -26,10 +26,13 @@ set cts_gate_buffer_below 24
 # timing repair after the tree (ps)
 set setup_margin 15
 set hold_margin 10
-set route_hold_margin 14
+set route_hold_margin 13
 # The outline and cell area are release 1.3's, so slack comes from Vt swaps first.
 set setup_vt_swap_first 1
 set area_recovery 0
+# After routing, SLVT cells go back to LVT where their paths keep this much setup slack. It is
+# above the 15 ps of sign-off, since the tile's port budgets do not see the flat margins.
+set vt_recovery_margin 22
 # Delay cells for hold give 12 to 34 ps a cell, so hold costs less of the fixed area than BUFx2.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -110,14 +110,38 @@ set root_net [trunk_buffer root $trunk_x [expr {[$core yMin] + round(1.0 * $dbu)
 set riser_net [trunk_buffer riser $trunk_x $spine_y $root_net]
 set tap_nets [branch spine $taps $riser_net]
 
-# Sinks to the nearest tap
-set tap_points {}
+# Late taps for the columns' registers
+# The tiles' clock pins stay on their column's tap, because the tiles carry their own trees. The
+# top's registers by a column hang from a late tap behind it, which the tap trim below delays as
+# a whole. On the column's tap the tree builder met the tiles' insertion with a chain of buffers
+# in every register branch instead (up to 47 buffers for 42 registers).
+set tile_taps {}
+set register_taps {}
 foreach net $tap_nets {
+    if {![string match *tap_column* [$net getName]]} {
+        lappend register_taps $net
+        continue
+    }
+    lappend tile_taps $net
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    lappend tap_points [list $x $y $net]
+    set name [string map {clknet_trunk_ {}} [$net getName]]_late
+    lappend register_taps [trunk_buffer $name $x [expr {$y + 2 * 270}] $net]
 }
-proc nearest_tap {iterm} {
-    global tap_points
+set tap_nets $register_taps
+
+# Sinks to the nearest tap, tiles to the nearest tile tap
+proc tap_points_of {nets} {
+    set points {}
+    foreach net $nets {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        lappend points [list $x $y $net]
+    }
+    return $points
+}
+set tap_points [tap_points_of $tap_nets]
+set tile_tap_points [tap_points_of $tile_taps]
+proc nearest_tap {iterm {points_name tap_points}} {
+    upvar #0 $points_name tap_points
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -130,7 +154,7 @@ proc nearest_tap {iterm} {
     return [lindex $best 1]
 }
 foreach iterm $sinks {
-    set tap [nearest_tap $iterm]
+    set tap [nearest_tap $iterm [expr {[[[$iterm getInst] getMaster] isBlock] ? "tile_tap_points" : "tap_points"}]]
     $iterm disconnect
     $iterm connect $tap
 }

@@ -57,12 +57,19 @@ set cts_leaf_slew 50
 set clock_wire_layer M6
 set cts_max_skew 40
 set tap_tolerance 10
-set tap_trim_rounds 24
+# Each column's late tap starts 40 to 60 ps early and takes two to four delay buffers.
+set tap_trim_rounds 40
 
 # timing repair after the tree (ps)
-set setup_margin 10
-set hold_margin 10
-set route_hold_margin 22
+# Setup is repaired to 20 ps. At 10 ps the route stage's paths ended at 14.4 ps once routed.
+# Hold after the tree only clears misses. Its aim is set on global routes, because an aim on
+# placement estimates left the input ports 5 to 8 ps over it once routed.
+set setup_margin 20
+set hold_margin 0
+set route_hold_margin 14
+# The inputs' hold is aimed this much higher (ps). The flat run's reference, with the tiles'
+# registers, lay from 5 ps before to 1 ps after the top's own at the fast corner in the trials.
+set input_hold_offset 2
 # Input ports need 25 to 50 ps at the fast corner, which took four to six BUFx2 of about 10 ps a
 # path. The delay cells give 12 (HB1) to 34 ps (HB4) each.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -79,7 +86,7 @@ foreach vt {L SL} {
 set route_wns_limit 30
 
 # ECO on the routed database (ps)
-set eco_setup_margin 5
+set eco_setup_margin 15
 set eco_hold_margin 10
 
 # spare cells
