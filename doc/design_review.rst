@@ -20,7 +20,8 @@ in the ECO's own sign-off configuration. Release 2.0 folds its ring change
 into the RTL and moves them into the top's, which then holds eighteen faults
 (row 24). Rows 21 to 25 come from the review of the release 2.0 plan (the
 1.5 GHz grade at 667 ps), and the tile's configuration holds the fault of
-row 21. The model
+row 21. Rows 26 to 28 come from the review of the release 2.1 plan (margins
+and power at 667 ps). The model
 checks (``make model``) cover the request table's grant, merge and replay
 rules only, not the commit handshake. Top bench
 runs are named by their ``test=`` plusarg and tile bench runs by ``tile``
@@ -457,4 +458,43 @@ before it.
        the shift files take the crossing bound from it and the tile's
        minimum input delay is 3.4% of it (22.7 ps).
      - sign-off's sdc check in both modes (tile 20 of 20, top 23 of 23, row 121)
+     - none
+   * - 26
+     - The input-port class is the 5% derate on the reference's and the port
+       register's clock paths, which share no credited path (a midway arrival
+       of 358.5 ps taken at 0.95 and 1.05), and up to 13 ps of lateness of
+       the gated entry registers at the fast corner, not a branch imbalance.
+     - serious
+     - Each port class was read by its clock terms first. The descriptor
+       queue's entries no longer read ``desc_valid`` in their shift select,
+       so the padding of the data bits is off the valid's path, and the
+       inputs' hold aim is 16 ps in place of 22. The entry registers were
+       about 5 ps late at both corners, so their lateness was left.
+     - the class record before and after (``runs/margins_2.1.rst``):
+       ``desc_*`` setup +8.8 to +52.1 ps and ``wgt_*`` +15.2 to +37.7 ps flat
+       (rows 121 and 136), the top's sign-off at +26.7 ps (row 137)
+     - none (the path-class and sign-off figures are the check)
+   * - 27
+     - With a 10 ps hold aim at both levels, flat hold reads about +3.2 ps,
+       because the flat reference sits 5.3 ps earlier than the top's at the
+       fast corner.
+     - serious
+     - Each level's aim comes from the measured offset between its own
+       timing and the flat run, plus the routing loss: tile 13 ps (offset
+       +0.4, loss 2.6 ps), top 14 ps and the core inputs 16 ps (offset up to
+       2 ps in the layout taken). Hold after the top's tree only clears
+       misses.
+     - ``make checks`` flat hold +11.2 ps, hold cells by kind before and
+       after in ``make power-report`` (rows 126 and 137)
+     - none
+   * - 28
+     - 126.2 mW has no named path at the typical corner: about 2 mW of the
+       3.65 mW can be found (the top's hold cells, the tile's SLVT leakage).
+     - serious
+     - The goal is 128 mW, with 126.2 mW as the aim. Power was broken down
+       by class before the first change and after the last. The tile's Vt
+       recovery, flops included, the lower hold aims and the late column taps
+       in the top's tree are the savings.
+     - ``runs/power_2.0.tsv`` and ``runs/power_2.1.tsv``, sign-off's goals
+       check at 128 mW (row 137); the aim of 126.2 mW is not met
      - none

@@ -12,8 +12,9 @@ stages up to placement, ``make route-tile`` takes the tile on to its GDS and
 content of its scripts, settings, constraints or RTL changes. Which tool runs
 each step is listed in ``tools/README.rst``.
 
-Release 2.0 runs these stages at a 667 ps core clock, and releases 1.0 to
-1.4 ran them at 741 ps (specification, Speed grade). The figures measured on
+Releases 2.0 and 2.1 run these stages at a 667 ps core clock, and releases
+1.0 to 1.4 ran them at 741 ps (specification, Speed grade, and Margins and
+power at 667 ps). The figures measured on
 layouts in this document come from the 741 ps releases unless a section says
 otherwise.
 
@@ -30,6 +31,7 @@ scan stitching          ``flow/scan_stitch.tcl``       ``5_scan_stitch.odb``, ch
 placement               ``flow/place.tcl``             ``6_place.odb``, ``6_place.def``
 clock tree and repair   ``flow/cts.tcl``               ``7_cts.odb``
 routing                 ``flow/route.tcl``             ``8_route.odb``, ``8_route.def``
+Vt recovery (tile)      ``flow/vt_recover.tcl``        ``8_vt.odb``
 ECO                     ``flow/eco.tcl``               ``9_eco.odb``
 final                   ``flow/final.tcl``             ``final.odb``, ``final.def``,
                                                        ``final.v``, ``final.gds``
@@ -58,7 +60,12 @@ Setting                    Use
 ``eco_setup_margin``,      repair targets of the ECO, ps
 ``eco_hold_margin``
 ``route_hold_margin``      hold target of the repair on global routes, ps
-                           (14 in the tile, 22 at the top)
+                           (13 in the tile, 14 at the top)
+``input_hold_offset``      the flow's minimum input delay on the core inputs,
+                           negated, so that their hold is aimed that much
+                           higher (2 ps at the top)
+``vt_recovery_margin``     setup slack, ps, that SLVT cells keep when they go
+                           back to LVT after routing (22 in the tile)
 ``hold_cells``             delay cells freed for hold repair alone
 ``block_fast_libs``        fast-corner Liberty of hardened blocks (the slow
                            one comes with ``BLOCKS``)
@@ -94,6 +101,25 @@ A swap keeps the cell's footprint, and the tile's cell area may grow by only
 about 12 um² within release 1.3's outline (`Tile size`_). The same order
 holds in every setup repair of the tile, after the tree and on global routes
 too.
+
+From release 2.1 the tile's routed database goes through a Vt recovery stage
+(``8_vt``). Each SLVT cell, most slack first, is swapped to its LVT twin and
+kept so if its own paths and the whole tile stay above
+``vt_recovery_margin``. Flops are included and cells that drive a clock net
+are not, so the tile's tree stays as built. The swapped flops' clock pins
+load it a little differently: the tile's mean arrival moved 5.6 ps later at
+the slow corner (hand-off SDC files).
+Both flavors share one footprint and pin shapes, so no wire moves, and the
+stage reads the router's parasitics. In release 2.1 it takes the tile from
+35.3% to 10.4% SLVT and its power from 5.722 to 5.532 mW (5.588 mW with
+(``runs/margins_2.1.rst``).
+
+The ECO stage runs only when the routed database misses timing or has router
+violations. It reads the routing stage's parasitics, because extracting in
+the ECO stage dropped the router's patches from the database that it wrote,
+and routes the nets of new, moved or resized cells again. Hold is aimed at
+on global routes, not after the tree, where aims on placement estimates left
+the top's inputs 5 to 8 ps over the aim once routed.
 
 Synthesis
 =========
@@ -331,9 +357,18 @@ These are ``BUFx16f`` cells named ``clk_trunk_*``, kept by ``dont_touch``,
 and their nets get a rule of double width and spacing. Every sink of ``clk``
 moves to the nearest tap, and the tree builder then builds the tree below
 each tap (``clock_tree_synthesis -clk_nets``, skew bounded at 40 ps, clock
-wires priced as M6, the layer of least resistance). The tiles' clock pins are
-sinks like the others, and the builder balances them by the clock-tree delay
-in their timing views (about 105 to 125 ps at the slow corner).
+wires priced as M6, the layer of least resistance).
+
+Up to release 2.0 the tiles' clock pins were sinks like the others, and the
+builder balanced them by the clock-tree delay in their timing views (about
+125 to 155 ps at the slow corner). It did so by delaying every register
+branch of the column's tap with a chain of buffers (47 buffers for 42
+registers at one column in a release 2.1 trial). From release 2.1 each
+column's tap drives only its two tiles, and a late tap buffer behind it
+(``clk_trunk_tap_columnN_late``) takes the top's registers by that column.
+The late taps join the tap trim below, which delays each of them as a whole.
+That took the top's tree from 443 to 385 buffers and the insertion delay
+from 379.8 to 364.8 ps (``runs/margins_2.1.rst``).
 
 Two things are needed on top of that. First, clock gates. A gate of the
 weight pipeline clocks 256 registers spread along the whole spine, and the
@@ -357,16 +392,19 @@ placement (329 to 365 ps in the final run, the west and east taps early). The
 script measures them at the slow corner and puts buffers after the early tap
 buffers, about 19 ps each, until no tap is more than 10 ps short of the
 latest one as first measured (five buffers in the final run, leaving 355 to
-374 ps).
+374 ps). With the late taps of release 2.1 the trim puts in 18 buffers, two
+to four on each late tap.
 
 After the tree the constraints are read again, so that the port budgets
 count from the registers' mean arrival, and setup and hold are repaired with
-the slow and fast corners loaded (setup margin 10 ps, hold margin 10 ps).
-With 15 ps aimed on global routes, release 1.3's routed top kept only +4.0
-ps of hold at the fast corner (row 87), because detailed routing takes some
-of the margin back. From release 2.0 the repair on global routes therefore
-aims at 22 ps (``route_hold_margin``), so that the routed top keeps the 10
-ps aim. Hold repair at the top may use the kit's delay cells HB1 to HB4,
+the slow and fast corners loaded. With 15 ps aimed on global routes, release
+1.3's routed top kept only +4.0 ps of hold at the fast corner (row 87),
+because detailed routing takes some of the margin back. Release 2.0 aimed at
+22 ps there. Release 2.1 repairs setup to 20 ps, clears only hold misses
+after the tree, and aims hold at 14 ps on global routes, with the core inputs
+2 ps higher (``input_hold_offset``), from the measured offsets between the
+top's own timing and the flat run (specification, Margins and power at
+667 ps). Hold repair at the top may use the kit's delay cells HB1 to HB4,
 which the dont-use list otherwise bars with the other weak ``xp`` cells, so
 an input port takes one or two cells where it took four to six BUFx2. Before
 the repair, the top's core scan runs are ordered again by clock leaf (see
@@ -525,10 +563,11 @@ plenty of room. The tightest spot asks for about 86% of what the detailed
 router fills with ease and no edge overflows. The pins along the south edge were
 the only hazard, and the fix of their width is above. After global routing
 the design is repaired on the global routes (slew and load, setup, hold) and
-the touched nets are routed again. Hold is aimed at 14 ps there
-(``route_hold_margin``), because detailed routing takes some of it back and
-release 1.3's routed tile kept only +8.6 ps at the fast corner (row 86)
-against the 10 ps aim. Detailed routing starts only without overflow and
+the touched nets are routed again. Hold is aimed at 13 ps there
+(``route_hold_margin``, 14 ps in release 2.0), because detailed routing takes
+some of it back and release 1.3's routed tile kept only +8.6 ps at the fast
+corner (row 86) against the 10 ps aim. Release 2.0's tile lost 2.6 ps of its
+aim in sign-off and read 0.4 ps more flat than alone, which sets 13 ps. Detailed routing starts only without overflow and
 with setup within 15 ps of met.
 
 ASAP7's technology LEF states no antenna rules and the kit has no diode cell,

@@ -525,6 +525,60 @@ its 5%, the tile could take up to 40.5% before the block reached 28%, so the
 tile's 38% keeps 2.5 points in hand should the cell counts differ from those
 above.
 
+Margins and power at 667 ps
+===========================
+
+Release 2.1 is release 2.0's block laid out again at 667 ps, with what the chip sees unchanged
+(function, ports and their cycle behaviour, pins, pin order, outline, tile places, M8, V8 and
+M9). It keeps more margin and draws less power.
+
+Margins
+-------
+
+Setup must keep at least +15 ps at the slow corner, in each level's sign-off and flat. Hold
+must be at least 0 in each level's sign-off and at least +10 ps flat at the fast corner. The
+flat figure is the one that counts for hold, because only it sees both levels' clock arrivals
+together. The layout aims a little higher than these figures, as the table shows.
+
+==================================== ======== ======== ==============================================
+Aim (ps)                             Tile     Top      Derivation
+==================================== ======== ======== ==============================================
+setup repair                         15       20       15 ps target; at 10 ps the top's route stage
+                                                       ended at 14.4 ps once routed
+SLVT back to LVT above               22                target plus 7 ps, so that the flat tile
+                                                       classes keep 15 ps
+hold, on global routes               13       14       10 ps flat, less the level's flat offset
+                                                       (tile +0.4 ps), plus the routing loss (tile
+                                                       2.6 ps, top up to 4 ps)
+hold, core inputs, on global routes           16       the top's aim plus 2 ps for the inputs' flat
+                                                       offset (0.4 ps in the layout taken, up to
+                                                       5 ps in the trials)
+hold after the tree                           misses   aims on placement estimates left the inputs
+                                              only     5 to 8 ps over them once routed
+==================================== ======== ======== ==============================================
+
+An input's hold counts from the reference register's early arrival to the port register's late
+one, with no common-path credit, so the padding at the fast corner pays for the 5% derate on both
+branches (about 23 ps) as well as the aim. The padding then costs about twice its fast-corner
+delay at the slow corner, so every picosecond of aim on an input is about two off its setup.
+Inputs therefore reach their registers through as little logic as the interface allows. The
+descriptor queue's entries select between shifting and loading without ``desc_valid``, which
+reaches them only through their clock gates. A slot at the push position that gets no push is
+empty after the pop, so loading the port's bits there in place of its empty neighbour's is not
+seen at the ports.
+
+Power
+-----
+
+The goal is at most 128 mW on the workload at the typical corner (85.4 pJ a cycle), with
+release 1.4's 84.1 pJ a cycle (126.2 mW at 667 ps) as the aim. Power is broken down by class,
+hold cells by kind and leakage by Vt, for the top, the tile and the block (``make
+power-report``), before the first change and after the last. The tile gives back SLVT where
+its paths keep the margin above, flops included and clock cells excepted, which changes no
+footprint. The top's registers by each tile column take their clock from a late tap behind the
+column's tap, so that the tree builder does not delay each of their branches to the tiles'
+insertion with its own chain of buffers.
+
 Sizes and margins
 =================
 

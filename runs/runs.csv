@@ -124,3 +124,15 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 123,oxb_tile,"release 2.0 run: signoff --release on the build of row 122 (SIGNOFF PASS, 30 passed: frozen 4/4, faults 1/1, record 14/14; 258 s)",+36.7,0.0,+11.4 (fast),,0,0,1452.9 (no taps),9662,35.05,,be19d50,runs/tile_signoff.rst
 124,oxb_top,"release 2.0 run: signoff --release on the build of row 122 after row 123 (SIGNOFF PASS, 32 passed: frozen 7/7, goals 3/3, faults 18/18, record 18/18; 2,732 s)",+5.1,0.0,+12.0 (fast),,0,0,10129.9 (no taps),63473,2.46,129.85,be19d50,runs/top_signoff.rst
 125,both,"CI: .ci/run on a clean clone of be19d50 with an empty HOME (make test 1,125 s, exit 0), beside row 122",,,,,,,,,,,be19d50,README.md
+126,both,"release 2.1 step 1: power breakdown of release 2.0 by class (make power-report on row 121's sign-off runs, runs/power_2.0.tsv): 129.849 mW as signed off; hold cells 4.54 mW (input ports 3.11), SLVT 73.8% of the leakage",,,,,,,,,,129.85,0d29002,runs/margins_2.1.rst
+127,oxb_top,"release 2.1 trial A on release 2.0's tile: descriptor queue change, hold aimed at 13 ps on global routes with the inputs 5 ps higher (flat +22.5 ps setup on the route stage, +11.2 ps hold on wgt_data; top's own cells 60.245 mW)",+16.2,0.0,+11.2 (fast),,0,0,,59400,3.7,,0d29002 + work,runs/margins_2.1.rst
+128,both,"release 2.1 trial B: tile hold aim 13 ps and SLVT back to LVT above 22 ps (logic only: tile +22.0/+11.2 ps, 12.7% SLVT, 5.588 mW); top as row 127 (flat +19.6 ps setup, +9.2 ps hold on desc_data[8]; top 62.222 mW, clock tree 464 cells)",+19.6,0.0,+10.6 (fast),,0,0,,58382,2.7,,0d29002 + work,runs/margins_2.1.rst
+129,oxb_top,"release 2.1 trial C: top aims 14 ps, inputs 6 ps higher, and the ECO on hold under 11.5 ps (840 to 1,330 hold buffers at margins of 10.8 to 12.5 ps; after it +14.4/+13.6 ps, flat setup +14.4 ps on the route stage; top 61.151 mW)",+14.7,0.0,+9.5 (fast),,0,0,,58449,2.7,,0d29002 + work,runs/margins_2.1.rst
+130,oxb_top,"release 2.1 trial D: row 129 with setup repaired to 20 ps (ECO 696 hold buffers, after it +14.8 ps on desc_data[16] alone, flat input hold 21 to 23 ps)",+18.1,0.0,+6.1 (fast),,0,0,,58496,2.7,,0d29002 + work,runs/margins_2.1.rst
+131,oxb_top,"release 2.1 trial E: row 130 with the inputs 2 ps higher (ECO 918 hold buffers, after it +17.4/+13.3 ps; input hold still 21 to 24 ps; top 61.603 mW)",+17.4,0.0,+9.3 (fast),,0,0,,58328,2.6,,0d29002 + work,runs/margins_2.1.rst
+132,oxb_top,"release 2.1 trial F: row 131 with hold after the tree clearing misses only (no ECO; inputs 15 to 17 ps alone, flat +17.8 ps setup, +10.2 ps hold on wgt_valid; top 61.384 mW)",+17.8,0.0,+11.7 (fast),,0,0,,58256,2.6,,0d29002 + work,runs/margins_2.1.rst
+133,oxb_top,"release 2.1 trial G: row 132 with late taps for the columns' registers (401 tree buffers against 443, clk insertion 356.2 ps; flat +22.0 ps setup, +10.6 ps hold, inputs +39.0 ps setup; top 61.872 mW)",+27.1,0.0,+10.6 (fast),,0,0,,58539,2.8,,0d29002 + work,runs/margins_2.1.rst
+134,oxb_top,"release 2.1 trial H: row 133 with the tree builder told not to delay one tree to meet another; the same layout (the east tap kept 164 buffers), taken back",+27.1,0.0,+10.6 (fast),,0,0,,58539,2.8,,0d29002 + work,runs/margins_2.1.rst
+135,both,"release 2.1 trial I: flops join the tile's Vt recovery (2,392 of 3,362 swapped, 10.4% SLVT, 5.532 mW); top ECO on hold under 10.5 ps put in 1,583 hold buffers (flat input setup fell to +18.9 ps; top 61.228 mW), so the hold floor was taken back",+21.1,0.0,+9.6 (fast),,0,0,,58691,2.8,,0d29002 + work,runs/margins_2.1.rst
+136,both,"release 2.1 trial J: row 135 without the hold ECO, the settings committed in b76f363 (flat +21.1 ps setup, +11.2 ps hold, clk insertion 364.8/skew 34.9 ps; top 61.007 mW, block 127.40 mW with twelve tiles of row 135)",+21.1,0.0,+9.6 (fast),,0,0,,58691,2.8,127.40,b76f363,runs/margins_2.1.rst
+137,both,"release 2.1: make signoff THREADS=8 SIGNOFF_FLAGS=--record on the build of b76f363 (56 min 53 s, DEFs equal to row 136's: top a6397244, tile 349b3fd5): SIGNOFF PASS at oxb_tile (29 passed: +25.3/+12.0 ps, 5.532 mW) and oxb_top (31 passed: +26.7/+10.6 ps, 127.40 mW, drop 1.75%); checks and own-checks PASS; flat +21.1/+11.2 ps; make power-report (runs/power_2.1.tsv)",+26.7,0.0,+10.6 (fast),,0,0,9819.8 (no taps),58679,2.81,127.40,b76f363 + records,runs/margins_2.1.rst
