@@ -33,6 +33,14 @@ period with the same port shares, and the figures below. Its figures come
 from the build of runs.csv row 121 (``make checks`` and the sign-off
 command), and the clock arrival and power tables give release 2.0's.
 
+Release 2.1 is release 2.0's block laid out again at 667 ps, with the same
+pins, outline, tile places, upper grid and cycle behaviour. What moves for
+chip integration is the clock arrivals at the interfaces and in the hand-off
+SDC files (from 5 ps earlier at the top to 6 ps later in the tile, and
+14 ps later on ``ring_clk``, at the slow corner), the power and the static
+drop. Its figures come from the build of runs.csv row 137, which the release
+run built again, and the tables below give both releases.
+
 Ports
 =====
 
@@ -103,29 +111,31 @@ interface's registers are those that its input ports reach and those that
 drive its output ports. Each register's arrival is taken midway between its
 early and late arrival, and the mean is over the interface's registers.
 
-Measured on the routed top of release 2.0 (``make checks``, row 121):
+Measured on the routed top of each release (``make checks``, rows 121 and
+137). The last two columns give how far release 2.1 moved each mean.
 
-================ ======== =========== ================= =================
-Interface        Clock    Registers   Slow (ps)         Fast (ps)
-                                      mean (range)      mean (range)
-================ ======== =========== ================= =================
-``bank_rdata``   clk      1,024       354.4 (345.7 to   224.9 (218.4 to
-                                      363.5)            231.3)
-``bank_req_*``   clk      144         361.9 (356.8 to   225.9 (222.5 to
-                                      366.1)            228.9)
-``wgt_*``,       clk      2,405       360.2 (348.2 to   228.4 (220.5 to
-``desc_*`` in                         376.7)            237.6)
-``wgt_ready``,   clk      2           362.6             227.9
-``desc_ready``
-``psum_ready``   clk      23          358.7 (355.7 to   230.8 (228.8 to
-                                      361.0)            232.9)
-``psum_*`` out   clk      259         363.0 (350.9 to   233.0 (224.0 to
-                                      368.3)            237.8)
-ring in          ring_clk 24          91.0 (61.3 to     52.9 (36.0 to
-                                      106.0)            61.5)
-ring out         ring_clk 10          103.9 (61.5 to    59.4 (36.2 to
-                                      114.7)            65.4)
-================ ======== =========== ================= =================
+================ ======== =========== ================= ================= ================= ================= ========
+Interface        Clock    Registers   2.0 slow (ps)     2.0 fast (ps)     2.1 slow (ps)     2.1 fast (ps)     Moved,
+                                      mean (range)      mean (range)      mean (range)      mean (range)      slow /
+                                                                                                              fast
+================ ======== =========== ================= ================= ================= ================= ========
+``bank_rdata``   clk      1,024       354.4 (345.7 to   224.9 (218.4 to   349.4 (341.6 to   221.8 (216.9 to   -5.0 /
+                                      363.5)            231.3)            353.1)            225.4)            -3.1
+``bank_req_*``   clk      144         361.9 (356.8 to   225.9 (222.5 to   351.8 (350.3 to   221.5 (217.8 to   -10.1 /
+                                      366.1)            228.9)            355.1)            224.1)            -4.4
+``wgt_*``,       clk      2,405       360.2 (348.2 to   228.4 (220.5 to   348.5 (340.5 to   222.8 (218.6 to   -11.7 /
+``desc_*`` in                         376.7)            237.6)            353.9)            226.3)            -5.6
+``wgt_ready``,   clk      2           362.6             227.9             353.0             225.4             -9.6 /
+``desc_ready``                                                                                                -2.5
+``psum_ready``   clk      23          358.7 (355.7 to   230.8 (228.8 to   356.2 (354.9 to   222.5 (222.0 to   -2.5 /
+                                      361.0)            232.9)            357.2)            223.3)            -8.3
+``psum_*`` out   clk      259         363.0 (350.9 to   233.0 (224.0 to   356.5 (348.2 to   227.2 (221.3 to   -6.5 /
+                                      368.3)            237.8)            364.6)            230.5)            -5.8
+ring in          ring_clk 24          91.0 (61.3 to     52.9 (36.0 to     89.3 (59.8 to     52.0 (35.2 to     -1.7 /
+                                      106.0)            61.5)             104.3)            60.7)             -0.9
+ring out         ring_clk 10          103.9 (61.5 to    59.4 (36.2 to     99.3 (59.9 to     57.3 (35.3 to     -4.6 /
+                                      114.7)            65.4)             109.2)            62.9)             -2.1
+================ ======== =========== ================= ================= ================= ================= ========
 
 Clock pins
 ==========
@@ -137,14 +147,21 @@ from the clock pin, on the routed netlists and parasitics of both levels.
 Clock pin    Registers              Slow corner           Fast corner
 ============ ====================== ===================== =====================
 ``clk``      32,620 (top and tiles) insertion 379.8 ps,   insertion 239.2 ps,
-                                    skew 37.7 ps          skew 24.7 ps
-``ring_clk`` 129                    insertion 128.8 ps,   insertion 73.2 ps,
+             release 2.0            skew 37.7 ps          skew 24.7 ps
+``clk``      32,620, release 2.1    insertion 364.8 ps,   insertion 231.5 ps,
+                                    skew 34.9 ps          skew 22.6 ps
+``ring_clk`` 129, release 2.0       insertion 128.8 ps,   insertion 73.2 ps,
                                     skew 68.0 ps          skew 38.6 ps
+``ring_clk`` 129, release 2.1       insertion 127.2 ps,   insertion 72.4 ps,
+                                    skew 68.3 ps          skew 39.1 ps
 ============ ====================== ===================== =====================
 
-At the slow corner the top's own ``clk`` registers arrive from 343.7 to
-379.8 ps (mean 361.5 ps), and each tile's over about 8 ps, from 366.5 to
-374.1 ps in ``u_tile_0`` to 342.1 to 349.7 ps in ``u_tile_10``. Insertion is
+At the slow corner release 2.0's own ``clk`` registers at the top arrive from
+343.7 to 379.8 ps (mean 361.5 ps), and each tile's over about 8 ps, from
+366.5 to 374.1 ps in ``u_tile_0`` to 342.1 to 349.7 ps in ``u_tile_10``. In
+release 2.1 the top's arrive from 329.9 to 364.8 ps (mean 349.8 ps), and the
+tiles' from 348.7 to 356.6 ps in ``u_tile_0`` to 341.6 to 349.5 ps in
+``u_tile_11``. Insertion is
 the latest arrival and skew the spread over all registers of the clock,
 limits 650 ps and 120 ps. Both clock pins take a ``BUFx2_ASAP7_75t_L`` as
 driver in the block's timing.
@@ -339,26 +356,29 @@ The sign-off command computes power at the typical corner from the activity
 of the bench run ``test=workload`` (the dilation-2 and stride-2 3x3 layer
 mix, 5.57 us of simulated time at a sustained throughput of 98.7%):
 
-======================== =============== ===============
-Part                     Release 2.0     Release 1.4
-======================== =============== ===============
-top's own cells          61.19 mW        53.67 mW
-twelve tiles             68.66 mW        59.90 mW
-                         (5.72 mW each)  (4.99 mW each)
-whole block              129.85 mW       113.57 mW
-goal                     at most 130 mW  at most 114 mW
-======================== =============== ===============
+======================== =============== =============== ===============
+Part                     Release 2.1     Release 2.0     Release 1.4
+======================== =============== =============== ===============
+top's own cells          61.01 mW        61.19 mW        53.67 mW
+twelve tiles             66.39 mW        68.66 mW        59.90 mW
+                         (5.53 mW each)  (5.72 mW each)  (4.99 mW each)
+whole block              127.40 mW       129.85 mW       113.57 mW
+goal                     at most 128 mW  at most 130 mW  at most 114 mW
+======================== =============== =============== ===============
 
 At the same energy a cycle, release 1.4's block would take 126.2 mW at
 667 ps; release 2.0 takes 3.6 mW more, for its tiles' larger netlist and
-SLVT share and the top's hold cells. ``runs/top_power.rst`` gives the top's
-power by class and unit before and after each step of release 1.1.
+SLVT share and the top's hold cells. Release 2.1 takes 1.2 mW more than that
+(``runs/power_2.1.tsv`` beside ``runs/power_2.0.tsv`` by class).
+``runs/top_power.rst`` gives the top's power by class and unit before and
+after each step of release 1.1.
 
 The static drop is judged against a 3% budget for the supply, split as 2%
 for the top and 1% for the tile. In release 2.0 the top measured 1.28%
 (9.0 mV on VSS), with ideal supplies at every M9 pin shape, and each tile
 0.22% (1.5 mV) from its M5 pins, so the block uses 1.50% of the 3%
-(release 1.4: 1.12% and 0.24%). The chip's grid and bumps come
+(release 1.4: 1.12% and 0.24%). Release 2.1's top measures 1.75%
+(12.3 mV) and its tile 0.22%, 1.97% of the 3%. The chip's grid and bumps come
 on top of that.
 
 Spare cells and metal-only changes
@@ -475,14 +495,22 @@ register shares clock tree with the launching one and the timer credits
 that common path, which no virtual clock can get, so the hand-off files are
 the more conservative. The arrivals below are those of the release run.
 
-========= ========== ===================== ===================== =====================
-Level     Clock      Slow (ps)             Typical (ps)          Fast (ps)
-                     mean (early, late)    mean (early, late)    mean (early, late)
-========= ========== ===================== ===================== =====================
-tile      clk        133.8 (121.5, 146.1)  98.7 (89.9, 107.4)    78.7 (71.7, 85.7)
-top       clk        355.1 (326.7, 383.4)  271.3 (249.8, 292.8)  224.2 (208.5, 240.0)
-top       ring_clk   88.3 (79.7, 97.0)     63.8 (57.8, 69.7)     49.7 (45.4, 54.1)
-========= ========== ===================== ===================== =====================
+========= ========== ========= ===================== ===================== =====================
+Level     Clock      Release   Slow (ps)             Typical (ps)          Fast (ps)
+                                mean (early, late)    mean (early, late)    mean (early, late)
+========= ========== ========= ===================== ===================== =====================
+tile      clk        2.0       133.8 (121.5, 146.1)  98.7 (89.9, 107.4)    78.7 (71.7, 85.7)
+tile      clk        2.1       139.4 (126.5, 152.2)  103.3 (94.2, 112.4)   83.1 (76.8, 89.4)
+top       clk        2.0       355.1 (326.7, 383.4)  271.3 (249.8, 292.8)  224.2 (208.5, 240.0)
+top       clk        2.1       349.8 (322.7, 376.8)  267.9 (247.6, 288.2)  222.0 (205.8, 238.2)
+top       ring_clk   2.0       88.3 (79.7, 97.0)     63.8 (57.8, 69.7)     49.7 (45.4, 54.1)
+top       ring_clk   2.1       101.8 (92.0, 111.6)   74.3 (66.6, 82.0)     58.5 (52.8, 64.2)
+========= ========== ========= ===================== ===================== =====================
+
+Release 2.1 moved the tile's mean 5.6, 4.6 and 4.4 ps later (slow, typical,
+fast), since the flops that went back to LVT load its tree differently, the
+top's ``clk`` mean 5.3, 3.4 and 2.2 ps earlier, with the late column taps,
+and the ``ring_clk`` mean 13.5, 10.5 and 8.8 ps later.
 
 All twelve files (two levels, two modes, three corners) read back alone in
 the release run.

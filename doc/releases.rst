@@ -3,11 +3,82 @@ Release notes
 =============
 
 Releases 1.0 to 1.4 are the 741 ps grade (1.35 GHz) of the block, and
-release 2.0 is the 667 ps grade (1.5 GHz). Each was signed off on a fresh
+releases 2.0 and 2.1 are the 667 ps grade (1.5 GHz). Each was signed off on a fresh
 clone of its own commit, and each builds again from that commit with the
 installed tools. "Row N" is a row of ``runs/runs.csv``,
 and "checks" is ``make checks`` (the project's own scripts,
 ``doc/checks.rst``) in the run named.
+
+Release 2.1
+===========
+
+Release 2.1 is commit ``bf5c74e``, release 2.0's block laid out again at
+667 ps with more setup margin, flat hold aimed from measured offsets and
+less power. It is a drop-in for release 2.0, which stays buildable from
+``be19d50``.
+
+What changed
+------------
+
+- The descriptor queue's entries select between shifting and loading
+  without ``desc_valid``, which now reaches them only through their clock
+  gates (``runs/rtl_2.1.patch``, applied by ``make fold-diff``). A slot at
+  the push position that gets no push is empty after the pop, so nothing
+  changes at the ports. The locked benches pass unchanged.
+- Hold is aimed on global routes at 13 ps in the tile and 14 ps at the top,
+  with the top's core inputs 2 ps higher through a minimum input delay that
+  only the flow reads. Hold after the top's tree only clears misses.
+- A tile stage after routing (``8_vt``) gives SLVT cells, flops included,
+  back to LVT in place wherever their paths keep 22 ps (35.3% to 10.4%).
+- The top's registers by each tile column take their clock from a late tap
+  behind the column's tap, which the tap trim delays. The top's setup is
+  repaired to 20 ps.
+- The ECO stage reads the routing stage's parasitics and routes the nets of
+  changed cells again. It runs only on violations.
+- The power goal is 128 mW (``signoff/oxb_top.toml``), with 126.2 mW as the
+  aim. ``make power-report`` gives hold cells by kind, leakage by Vt and the
+  whole block's summary, and ``make path-classes`` the port classes' worst
+  paths with their clock terms.
+
+The trials are in ``runs/margins_2.1.rst`` (rows 126 to 136).
+
+Figures
+-------
+
+================================== ======================== ========================
+Figure                             Release 2.0              Release 2.1
+================================== ======================== ========================
+setup, tile / top / flat (ps)      +36.7 / +5.1 / +8.8      +25.3 / +26.7 / +21.1
+hold, tile / top / flat (ps)       +11.4 / +12.0 / +11.8    +12.0 / +10.6 / +11.2
+power (mW)                         129.85                   127.40
+hold cells, block (cells, mW)      19,794, 4.54             13,643, 3.69
+SLVT, tile / top / block (%)       35.05 / 2.46 / 23.52     10.37 / 2.81 / 7.82
+``clk`` insertion / skew, slow     379.8 / 37.7 ps          364.8 / 34.9 ps
+static drop, tile / top            0.22 / 1.28%             0.22 / 1.75%
+================================== ======================== ========================
+
+The figures of release 2.1 are those of row 137 (``make signoff`` on the
+build of ``b76f363``); the release run below built the same layout again.
+
+Release run
+-----------
+
+On a fresh clone of ``bf5c74e`` with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` took 56 min 34 s (row 138,
+beside a CI run). It built release 1.3's layout from its commit with both
+DEF hashes as recorded, both levels at 667 ps to GDS with the same DEF hashes
+as the build of row 137 (top ``a6397244``, tile ``349b3fd5``), the hand-off
+views, and ended SIGNOFF PASS at ``oxb_tile`` (29 passed) and ``oxb_top``
+(31 passed), with ``make checks`` and ``make own-checks`` PASS. The recorded
+figures equal those committed.
+
+``signoff run signoff/oxb_tile.toml --release`` on that build passed (30
+passed: frozen 4 of 4, faults 1 of 1, record 14 of 14; 321 s, row 139).
+``signoff run signoff/oxb_top.toml --release`` after it passed too (32
+passed: frozen 7 of 7, goals 3 of 3 with power 127.40 mW against 128 mW,
+faults 18 of 18, record 18 of 18; 2,498 s, row 140). The deck ran on 130 of
+the top's 648 windows, as in every release. CI (``.ci/run``) passed on a clean clone of ``bf5c74e`` with an
+empty HOME folder (``make test`` 1,255 s, row 141).
 
 Release 2.0
 ===========

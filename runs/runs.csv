@@ -136,3 +136,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 135,both,"release 2.1 trial I: flops join the tile's Vt recovery (2,392 of 3,362 swapped, 10.4% SLVT, 5.532 mW); top ECO on hold under 10.5 ps put in 1,583 hold buffers (flat input setup fell to +18.9 ps; top 61.228 mW), so the hold floor was taken back",+21.1,0.0,+9.6 (fast),,0,0,,58691,2.8,,0d29002 + work,runs/margins_2.1.rst
 136,both,"release 2.1 trial J: row 135 without the hold ECO, the settings committed in b76f363 (flat +21.1 ps setup, +11.2 ps hold, clk insertion 364.8/skew 34.9 ps; top 61.007 mW, block 127.40 mW with twelve tiles of row 135)",+21.1,0.0,+9.6 (fast),,0,0,,58691,2.8,127.40,b76f363,runs/margins_2.1.rst
 137,both,"release 2.1: make signoff THREADS=8 SIGNOFF_FLAGS=--record on the build of b76f363 (56 min 53 s, DEFs equal to row 136's: top a6397244, tile 349b3fd5): SIGNOFF PASS at oxb_tile (29 passed: +25.3/+12.0 ps, 5.532 mW) and oxb_top (31 passed: +26.7/+10.6 ps, 127.40 mW, drop 1.75%); checks and own-checks PASS; flat +21.1/+11.2 ps; make power-report (runs/power_2.1.tsv)",+26.7,0.0,+10.6 (fast),,0,0,9819.8 (no taps),58679,2.81,127.40,b76f363 + records,runs/margins_2.1.rst
+138,both,"release 2.1 run: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone of bf5c74e with an empty build folder (56 min 34 s, beside CI): release 1.3 built from a8294f6 (hashes as recorded), DEFs equal to row 137's (top a6397244, tile 349b3fd5), SIGNOFF PASS at oxb_tile (29 passed) and oxb_top (31 passed), checks and own-checks PASS, recorded figures equal to those committed",+26.7,0.0,+10.6 (fast),,0,0,9819.8 (no taps),58679,2.81,127.40,bf5c74e,runs/margins_2.1.rst
+139,oxb_tile,"release 2.1 run: signoff --release on the build of row 138 (SIGNOFF PASS, 30 passed: frozen 4/4, faults 1/1, record 14/14; 321 s)",+25.3,0.0,+12.0 (fast),,0,0,1449.1 (no taps),9597,10.37,,bf5c74e,runs/tile_signoff.rst
+140,oxb_top,"release 2.1 run: signoff --release on the build of row 138 after row 139 (SIGNOFF PASS, 32 passed: frozen 7/7, goals 3/3 with 127.4 mW against 128, faults 18/18, record 18/18; 2,498 s)",+26.7,0.0,+10.6 (fast),,0,0,9819.8 (no taps),58679,2.81,127.40,bf5c74e,runs/top_signoff.rst
+141,both,"CI: .ci/run on a clean clone of bf5c74e with an empty HOME (make test 1,255 s, exit 0), beside row 138",,,,,,,,,,,bf5c74e,README.md

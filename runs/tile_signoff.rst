@@ -153,3 +153,28 @@ worst hold path from ``scan_in[1]`` into ``operand_q[63]`` (+17.5 ps at the slow
 at the fast one). Own checks on the same build: utilization 68.13%, SLVT 35.05% against the
 tile's 38% budget, spare check PASS (5 of 5 modules complete, 60 cells, 22.2 um from any cell to a
 module), equivalence with the RTL, scan shift through the four chains.
+
+Release 2.1 run: clean checkout of ``bf5c74e`` (rows 138 and 139)
+-----------------------------------------------------------------
+
+The tile laid out again with a 13 ps hold aim and SLVT given back to LVT after routing wherever
+paths keep 22 ps (``runs/margins_2.1.rst``). ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+ended SIGNOFF PASS (29 passed), and ``signoff run signoff/oxb_tile.toml --release`` SIGNOFF PASS
+(30 passed, 321 s)::
+
+   PASS  frozen       4 of 4 items passed, 31 s
+   PASS  faults       1 of 1 items passed, 52 s
+   PASS  record       14 of 14 items passed, 0 s
+   figures: synth_cells=7720 die_area_um2=2279.5 core_area_um2=2154.9 cell_area_um2=1449.1 wire_length_um=44906 power_mw=5.5324 period_ns=0.667 setup_slack_ns=0.025347 hold_slack_ns=0.012016
+   SIGNOFF PASS oxb_tile: 30 passed; not applicable: macros, antenna, rebuilt, levels
+
+From the same run::
+
+   setup/func/SS 0.025347 ns (at least 0), active_operand_q[9]$_DFF_P_/QN to g_channel[3].u_channel.product_q[30]$_DFF_P_/D
+   hold/func/FF 0.012016 ns (at least 0), g_channel[3].u_channel.shadow_weight_q[60]$_DFF_P_/QN to g_channel[3].u_channel.sum_q[10]$_DFF_P_/SI
+   drop/VSS 0.21729 % (at most 1), 1.52 mV at clkbuf_leaf_0_clk (13.176, 29.7)
+   port_skew/func/SS/clk 0.0041658 ns (at most 0.03335), 0 of 459 port registers over
+
+Own checks on the same build: utilization 67.95%, SLVT 10.37% against the tile's 38% budget,
+spare check PASS (5 of 5 modules complete, 60 cells, 22.2 um), equivalence of the Vt-recovered
+netlist with the RTL, scan shift through the four chains.

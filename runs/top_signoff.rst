@@ -546,3 +546,31 @@ From the same run::
 The worst setup path is the input-port class of ``runs/speed_grade.rst``. The bench's twelve runs
 took 53 s in all, which sign-off notes as over its 40 s guidance. DRC ran on 130 of the die's 648
 windows (87,092 stock markers not judged), as in every release.
+
+Release 2.1 run: clean checkout of ``bf5c74e`` (rows 138 and 140)
+-----------------------------------------------------------------
+
+The top at 667 ps laid out again with late column taps and hold aims from the flat offsets
+(``runs/margins_2.1.rst``). ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ended SIGNOFF PASS
+(31 passed), and ``signoff run signoff/oxb_top.toml --release``, after the tile's, SIGNOFF PASS
+(32 passed, 2,498 s)::
+
+   PASS  frozen       7 of 7 items passed, 231 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       18 of 18 items passed, 579 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_cycles=7148 bench_sustained_pct=98.7 bench_latency_data_to_psum=11 synth_cells=37592 die_area_um2=62714 cell_area_um2=9819.8 power_mw=127.4 period_ns=0.667 setup_slack_ns=0.026745 hold_slack_ns=0.010569 max_delays_ns=0.667
+   SIGNOFF PASS oxb_top: 32 passed; not applicable: antenna, rebuilt
+
+From the same run::
+
+   setup/func/SS 0.026745 ns (at least 0), u_feed.u_wave.u_table.edge_quad[21]$_DFF_P_/QN to u_feed.u_wave.u_route.three_second[1]$_DFF_P_/D
+   hold/func/FF 0.010569 ns (at least 0), u_collector.g_entry[2].g_column[3].column_q[81]$_DFF_P_/QN to u_collector.g_entry[1].g_column[7].column_q[89]$_DFF_P_/SI
+   power_mw 127.4 (at most 128)
+   drop/VSS 1.7511 % (at most 2), 12.3 mV at _40286_ (97.74, 116.64)
+   port_skew/func/SS/clk 0.021204 ns (at most 0.03335), 0 of 3862 port registers over
+
+The worst setup path is now the route stage's, and no input port is among the five worst paths
+(all above +33.7 ps). The worst drop moved from beside ``u_tile_11`` into the spine at x = 98 um, and was not
+traced further. The bench's twelve runs took 52 s in all. DRC ran on 130 of the die's 648 windows
+(84,472 stock markers not judged), as in every release.

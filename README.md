@@ -7,80 +7,88 @@ ingress switches, four 4x3 middle switches, three 256-bit egress buses) and feed
 one hardened tile (`oxb_tile`). Each tile is one MAC column of 8 x 4 INT8 multipliers with INT32
 accumulators. Weights arrive as a 256-bit stream shared by all tiles, window descriptors as 64-bit
 words, and partial sums leave as 256-bit beats. A byte-wide ring on its own clock writes the
-configuration. The design holds no SRAM. Releases 1.0 to 1.4 run at 1.35 GHz (741 ps), and release
-2.0 is the 1.5 GHz grade (667 ps).
+configuration. The design holds no SRAM. Releases 1.0 to 1.4 run at 1.35 GHz (741 ps), and releases
+2.0 and 2.1 are the 1.5 GHz grade (667 ps).
 
 ![Routed top: twelve tiles north and south of the spine](doc/images/oxb_top_routed.png)
 
 ## Targets and results
 
-Release 2.0's figures come from `make signoff` on the build of commit `077e4e9` (row 121 of
-`runs/runs.csv`, `runs/speed_grade.rst`), which the release run on a fresh clone of `be19d50`
-built again with the same DEF hashes and figures (rows 122 to 124). Release 1.4's come from its release run on a fresh clone of `142cd53` (rows 99 to
-105), for the tile and the ECO's top, and figures marked (1.3) are release 1.3's on the same cells.
-"Checks" is `make checks`, the project's own scripts (`doc/checks.rst`), with both levels timed
-flat.
+Release 2.1's figures come from `make signoff` on the build of commit `b76f363` (row 137 of
+`runs/runs.csv`, `runs/margins_2.1.rst`), which the release run on a fresh clone of the release
+commit built again (rows 138 to 141). Release 2.0's come from its release run on a fresh clone of
+`be19d50` (rows 121 to 124). "Checks" is `make checks`, the project's own scripts
+(`doc/checks.rst`), with both levels timed flat.
 
-| Target | Limit | Release 1.4 (741 ps) | Release 2.0 (667 ps) | Run |
+| Target | Limit | Release 2.0 (667 ps) | Release 2.1 (667 ps) | Run |
 |---|---|---|---|---|
-| Core clock, slow corner (SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty), setup slack | >= 0 at 741 ps (1.4), 667 ps (2.0) | tile +32.1 ps, top +39.6 ps, flat +28.9 ps | tile +36.7 ps, top +5.1 ps, flat +8.8 ps | sign-off, checks |
-| Hold, fast corner (flow's aim 10 ps) | >= 0 | tile +8.6 ps, top +4.0 ps, flat +3.6 ps | tile +11.4 ps, top +12.0 ps, flat +11.8 ps | sign-off, checks |
-| Shift mode (10 ns), flat | slack >= 0 | passes in sign-off (1.3: setup +490.5 ps, hold +3.6 ps) | setup +423.4 ps, hold +11.8 ps | checks |
-| Clock insertion delay, flat over every flop | <= 650 ps | `clk` 382.7 / 240.6 ps (slow / fast), `ring_clk` 124.6 / 71.8 ps | `clk` 379.8 / 239.2 ps, `ring_clk` 128.8 / 73.2 ps | checks |
-| Clock skew, flat over every flop | <= 120 ps | `clk` 40.4 / 26.6 ps, `ring_clk` 68.0 / 38.8 ps | `clk` 37.7 / 24.7 ps, `ring_clk` 68.0 / 38.6 ps | checks |
+| Core clock, slow corner (SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty), setup slack | >= 0 (2.0), >= +15 ps at each level and flat (2.1) | tile +36.7 ps, top +5.1 ps, flat +8.8 ps | tile +25.3 ps, top +26.7 ps, flat +21.1 ps | sign-off, checks |
+| Hold, fast corner | >= 0 (2.0); 2.1: >= 0 in sign-off, >= +10 ps flat | tile +11.4 ps, top +12.0 ps, flat +11.8 ps | tile +12.0 ps, top +10.6 ps, flat +11.2 ps | sign-off, checks |
+| Shift mode (10 ns), flat | slack >= 0 | setup +423.4 ps, hold +11.8 ps | setup +428.5 ps, hold +11.2 ps | checks |
+| Clock insertion delay, flat over every flop | <= 650 ps | `clk` 379.8 / 239.2 ps (slow / fast), `ring_clk` 128.8 / 73.2 ps | `clk` 364.8 / 231.5 ps, `ring_clk` 127.2 / 72.4 ps | checks |
+| Clock skew, flat over every flop | <= 120 ps | `clk` 37.7 / 24.7 ps, `ring_clk` 68.0 / 38.6 ps | `clk` 34.9 / 22.6 ps, `ring_clk` 68.3 / 39.1 ps | checks |
 | Sustained throughput, dilation-2 and stride-2 3x3 mix | >= 85% | 98.7% (7,148 cycles) | 98.7% (7,148 cycles) | sign-off bench, `test=workload` |
-| Read data to operand register | <= 6 cycles | 5 cycles (1.3), 11 to the first partial-sum beat | 5 cycles on 38 loads, 11 to the first beat | `make bench-probe`, sign-off bench |
-| Grant and replay-mask update | 1 cycle | 1 cycle | 1 cycle, loop +30.5 ps flat | `make path-classes` |
-| SLVT share of cells | block <= 28%; 2.0 by level: tile 38%, top 5% | tile 9.57%, top 1.77%, all 6.94% of 173,416 | tile 35.05%, top 2.46%, all 23.52% of 179,417 | checks |
-| Tile utilization | 68% (67.5% to below 68.5%) | 67.94% (1.3) | 68.13% | checks |
+| Read data to operand register | <= 6 cycles | 5 cycles on 38 loads, 11 to the first beat | 5 cycles on 38 loads, 11 to the first beat | `make bench-probe`, sign-off bench |
+| Grant and replay-mask update | 1 cycle | 1 cycle, loop +30.5 ps flat | 1 cycle, loop +30.4 ps flat | `make path-classes` |
+| SLVT share of cells | block <= 28%; by level: tile 38%, top 5% | tile 35.05%, top 2.46%, all 23.52% of 179,417 | tile 10.37%, top 2.81%, all 7.82% of 173,843 | checks |
+| Tile utilization | 68% (67.5% to below 68.5%) | 68.13% | 67.95% | checks |
 | Channels between tiles | <= 12 um | 1.98 to 2.12 um, empty | 1.98 to 2.12 um, empty | checks |
-| Outline, pins, pin order, M8, V8, M9 | as release 1.3 | frozen | frozen, unchanged at both levels | sign-off frozen |
+| Outline, pins, pin order, M8, V8, M9 | as release 1.3 | frozen, unchanged at both levels | frozen, unchanged at both levels | sign-off frozen |
 | Die area (locked goals) | tile <= 2,280 um², top <= 62,715 um² | 2,279.5 um², 62,714.3 um² | 2,279.5 um², 62,714.3 um² | sign-off |
-| Static IR drop | tile 1%, top 2% | tile 0.33% (1.3), top 1.12% | tile 0.22%, top 1.28% | sign-off |
-| Power, `test=workload`, typical corner | 114 mW (1.4), 130 mW (2.0) | 113.57 mW (tiles 59.90, top 53.67) | 129.85 mW (tiles 68.66, top 61.19) | sign-off |
-| Placed cells | about 173,000 | 173,416 (12 x 9,584 + 58,408) | 179,417 (12 x 9,662 + 63,473) | checks |
-| Spare cells, top | 1% to 2%, every cell within 30 um of a module, none in channels | 774 (1.33%), 28.3 um (1.3); 52.5 um after the ECO used 6 | 774 (1.22%), 44 of 44 modules whole, 28.2 um | `make spares-check` |
-| Spare cells, tile | at least 4 modules, gates and ties only | 60, 5 modules | 60 (0.62%), 5 of 5 modules whole | `make spares-check` |
+| Static IR drop | tile 1%, top 2% | tile 0.22%, top 1.28% | tile 0.22%, top 1.75% | sign-off |
+| Power, `test=workload`, typical corner | 130 mW (2.0), 128 mW (2.1, aim 126.2 mW) | 129.85 mW (tiles 68.66, top 61.19) | 127.40 mW (tiles 66.39 = 12 x 5.53, top 61.01) | sign-off, `make power-report` |
+| Placed cells | about 173,000 | 179,417 (12 x 9,662 + 63,473) | 173,843 (12 x 9,597 + 58,679) | checks |
+| Spare cells, top | 1% to 2%, every cell within 30 um of a module, none in channels | 774 (1.22%), 44 of 44 modules whole, 28.2 um | 774 (1.32%), 44 of 44 modules whole, 28.2 um | `make spares-check` |
+| Spare cells, tile | at least 4 modules, gates and ties only | 60 (0.62%), 5 of 5 modules whole | 60 (0.63%), 5 of 5 modules whole, 22.2 um | `make spares-check` |
 
 The plan's first estimate was about 330,000 cells, but the tile synthesizes to under a third of
 its estimate at `OC` = 4, the upper end of the sizing parameter, and no logic is added for size.
 Sign-off's figures are also in `runs/signoff.csv`, which the command compares with each later run.
-Release 1.4's metal-only change is tabulated in its notes.
+Release 1.4's figures and its metal-only change are tabulated in its notes (`doc/releases.rst`).
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit `be19d50`, the current release. On a fresh clone with an empty build folder,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` ended SIGNOFF PASS at `oxb_tile` and `oxb_top` with
-every own check passing (row 122, 58 minutes), and `signoff run signoff/NAME.toml --release` then
-passed at `oxb_tile` (row 123) and, after it, at `oxb_top` (row 124: frozen, goals, faults 18 of
-18, record). CI passed on a clean clone of the same commit (row 125, `make test` 1,125 s).
+Release 2.1 is commit `bf5c74e`, the current release, and a drop-in for release 2.0: the same
+function, ports and cycle behaviour, pins, pin order, outline, tile places and M8, V8 and M9 (held
+against release 1.3's layout built from its commit), at 667 ps, laid out again with more margin and
+less power. On a fresh clone with an empty build folder, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` ended SIGNOFF PASS at `oxb_tile` and `oxb_top` with every own check passing
+and the same DEFs as row 137 (row 138, 57 minutes), and `signoff run signoff/NAME.toml --release`
+then passed at `oxb_tile` (row 139) and, after it, at `oxb_top` (row 140: frozen, goals with
+127.40 mW, faults 18 of 18, record). CI passed on a clean clone of the same commit (row 141, `make
+test` 1,255 s).
 
-It is the 1.5 GHz grade of the block, closed with a 667 ps core clock for the chip's next
-derivative, and a drop-in for release 1.4: the same function, ports and cycle behaviour, pins, pin
-order, outline, tile places and M8, V8 and M9, held against release 1.3's layout built from its
-commit (`make start`, both DEF hashes as recorded). Release 1.4's ring change is folded into the
-RTL (`make fold-diff` empty, `runs/fold_diff.txt`), the locked benches run at 667 ps, and both
-levels are laid out anew.
+Each port class was first read by its clock terms. The descriptor queue's entries no longer read
+`desc_valid` in their shift select, so the valid reaches them only through their clock gates and
+the hold padding of the data bits is off its path (`runs/rtl_2.1.patch`, `make fold-diff`). Hold
+is aimed from the measured offsets between each level's own timing and the flat run: 13 ps in the
+tile, 14 ps at the top and 16 ps on its core inputs, on global routes. The tile gives SLVT back to
+LVT in place after routing wherever its paths keep 22 ps (35.3% to 10.4%), and the top's registers
+by each tile column hang from a late tap, so that the tree builder no longer chains buffers to meet
+the tiles' insertion. `make power-report` gives the block's power by class, hold cells by kind and
+leakage by Vt beside release 2.0's (`runs/power_2.0.tsv`, `runs/power_2.1.tsv`). The trials are in
+`runs/margins_2.1.rst` and the margins' derivation in the specification (`doc/plan.rst`).
 
-The tile keeps release 1.3's outline and pins, read from `flow/oxb_tile/outline.txt`, and its cell
-area: it is synthesized at high effort in 1,176.9 um², and layout repair swaps Vt in place before
-any sizing, so it closes at 68.13% with 35.05% SLVT. The top stays at 2.46% SLVT, so the block has
-23.52%. No register was added and no class needed the free operand cycle. Hold is repaired past the
-10 ps aim at both levels. The trials, the worst paths by class and the reasons are in
-`runs/speed_grade.rst`. Release 1.4 (`142cd53`) stays the 741 ps part and builds from its commit.
+Release 2.0 (`be19d50`) stays buildable from its commit; it signed off at +5.1 ps setup at the top
+and 129.85 mW.
 
 ## What is open
 
 `signoff/pending` is empty: no locked limit misstates the requirements, and nothing is pending.
 These weaknesses are known.
 
-- Power is 129.85 mW against the 130 mW goal (margin 0.15 mW). The hold cells of the 22 ps aim at
-  the top and the tile's SLVT share are part of it; a power recovery in the tile left it under the
-  utilization band and was dropped.
-- Input-port paths: the top signs off at +5.1 ps setup (flat +8.8 ps) on `desc_valid` into the
-  descriptor queue. The port registers' clock branches scale less than the reference register's
-  between corners (36 ps early at the slow corner, up to 40 ps late at the fast one), so hold
-  padding lands on setup paths. The clock tree was not rebalanced (`runs/speed_grade.rst`).
+- Power is 127.40 mW against the 128 mW goal, 1.2 mW over the aim of 126.2 mW (release 1.4's
+  energy a cycle). The top's own power moved by up to 1 mW between trials with the same settings,
+  as the tree builder's tree followed the placement, so the margin to the goal is no larger than
+  that spread (`runs/margins_2.1.rst`).
+- Flat hold is +11.2 ps against the 10 ps target. The top's core inputs are aimed 2 ps higher
+  than the rest, but their flat offset against the top's own timing ranged from 1 ps over to 5 ps
+  under in the trials, so another layout could need a different offset. An ECO on hold misses
+  under a floor put in 696 to 1,583 hold cells for a handful of endpoints and was taken back.
+- The top's static drop rose from 1.28% to 1.75% (limit 2%) with the new layout; its cause was not
+  traced.
+- The tile's minimum input delay stays 3.4% of the period, though flat egress hold keeps 30 ps or
+  more; the top's clock gates are upsized to SLVT `ICGx5` by repair and were left so.
 - Sign-off's DRC runs on 130 of the top's 648 windows a draw, so the top is checked on each draw's
   windows only. ASAP7 has no LVS deck, so sign-off traces metal and vias to the cells' pins and
   extracts no devices. Drop is static, with ideal supplies at the M9 pins.
@@ -99,8 +107,8 @@ These weaknesses are known.
 - The tile bench checks the drain during reset only from the third reset of `test=reset` on. The
   weight port's width at `OC` = 2 and 3 is seen only by `make port-check`.
 - Review cases 12 to 15, 22 and 23 have no planted fault: their checks fail on their own figures,
-  or the locked benches are the check. Cases 19, 20 and 25 have none (a design rule, documents and
-  constraints).
+  or the locked benches are the check. Cases 19, 20, 25 and 26 to 28 have none (a design rule,
+  documents, constraints, and figures that sign-off and the own checks judge).
 - Spare clock gates take their enable from their first spare flop (D tied low), because a tied
   enable left chain links unclocked in capture. Spare flops end their chains, since sign-off's
   equivalence could not decide them inside.
@@ -169,7 +177,7 @@ versions and which step each runs are listed in `tools/README.rst`. OpenROAD dra
 runs the floorplan check, KLayout merges the GDS, Verilator builds the benches as sign-off does, and
 `rumur` (Debian) runs the model checks.
 
-## Building releases 1.0 to 1.4
+## Building releases 1.0 to 2.0
 
 Each release builds from its own commit. In a fresh clone with an empty build folder, run
 `git checkout COMMIT`, then `make signoff THREADS=8`, then `signoff run signoff/NAME.toml --release`
@@ -178,6 +186,7 @@ run and figures under its own heading.
 
 | Release | Commit | Levels for `--release` | Release run |
 |---|---|---|---|
+| 2.0 | `be19d50` | `oxb_tile`, then `oxb_top` once the tile's run has ended | rows 122 to 125 |
 | 1.4 | `142cd53` | `oxb_tile`, `oxb_top`, then `oxb_top_eco` once the tile's run has ended | rows 99 to 105 |
 | 1.3 | `a8294f6` | `oxb_tile`, `oxb_top` | rows 86 to 89 |
 | 1.2 | `54617ba` | `oxb_tile`, `oxb_top`, `oxb_top_eco` | rows 80 to 85 |
