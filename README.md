@@ -34,7 +34,7 @@ commit built again (rows 138 to 141). Release 2.0's come from its release run on
 | Tile utilization | 68% (67.5% to below 68.5%) | 68.13% | 67.95% | checks |
 | Channels between tiles | <= 12 um | 1.98 to 2.12 um, empty | 1.98 to 2.12 um, empty | checks |
 | Outline, pins, pin order, M8, V8, M9 | as release 1.3 | frozen, unchanged at both levels | frozen, unchanged at both levels | sign-off frozen |
-| Die area (locked goals) | tile <= 2,280 um², top <= 62,715 um² | 2,279.5 um², 62,714.3 um² | 2,279.5 um², 62,714.3 um² | sign-off |
+| Die area (locked goals) | tile <= 2,280 um²; top <= 62,715 um² (2.0, 2.1), <= 55,000 um² (release 3.0, now locked) | 2,279.5 um², 62,714.3 um² | 2,279.5 um², 62,714.3 um² (over 55,000, pending) | sign-off |
 | Static IR drop | tile 1%, top 2% | tile 0.22%, top 1.28% | tile 0.22%, top 1.75% | sign-off |
 | Power, `test=workload`, typical corner | 130 mW (2.0), 128 mW (2.1, aim 126.2 mW) | 129.85 mW (tiles 68.66, top 61.19) | 127.40 mW (tiles 66.39 = 12 x 5.53, top 61.01) | sign-off, `make power-report` |
 | Placed cells | about 173,000 | 179,417 (12 x 9,662 + 63,473) | 173,843 (12 x 9,597 + 58,679) | checks |
@@ -74,8 +74,11 @@ and 129.85 mW.
 
 ## What is open
 
-`signoff/pending` is empty: no locked limit misstates the requirements, and nothing is pending.
-These weaknesses are known.
+`signoff/pending` holds one row, `oxb_top:goals:die_area_um2`: the lock now carries release 3.0's
+top die-area goal of 55,000 um², and release 2.1's outline is 62,714.3 um² (354.078 x 177.120
+um). Release 3.0, which recovers that area, is deferred, so full sign-off of the head ends SIGNOFF
+OPEN on that row until then. No locked limit misstates the requirements. These weaknesses are
+known.
 
 - Power is 127.40 mW against the 128 mW goal, 1.2 mW over the aim of 126.2 mW (release 1.4's
   energy a cycle). The top's own power moved by up to 1 mW between trials with the same settings,
