@@ -32,7 +32,7 @@ Target                    Script                            Measures            
                                                             neighbouring tiles, and cells in them
 ``check-outline``         ``scripts/check_outline.tcl``     die aspect, two rows of six tiles,     2:1 (within
                                                             their orientation and alignment        0.1%)
-``check-vt``              ``scripts/check_vt.tcl``          SLVT share of cells in the tile, the   tile 38%, top 5%,
+``check-vt``              ``scripts/check_vt.tcl``          SLVT share of cells in the tile, the   tile 28%, top 5%,
                                                             top, and all levels (12 tiles and the  all levels 28%
                                                             top)
 ========================= ================================= ====================================== ==================
@@ -136,14 +136,10 @@ caps are left out of the count. The share over all levels counts the tile's
 cells twelve times, and the check first counts the tile copies in the top's
 layout.
 
-The limits are the SLVT budgets by level of the 667 ps grade
-(specification, Speed grade): at most 38% of the tile's cells, 5% of the
-top's and 28% of all levels together, which is the specification's limit.
-``scripts/checks.mk`` passes them in ``CHECK_VT_BUDGETS``. The tile may
-exceed 28% because the top uses little SLVT, and the block's share is what
-the specification limits. Releases 1.0 to 1.4 held each level and the block
-to 28%. With a tile budget of 30% the check fails on the first trial at
-667 ps, whose tile has 35.6% SLVT.
+The limits are the requirements' 28% at each level and of all levels
+together, and 5% of the top's cells (specification, Speed grade, Vt shares
+by level). ``scripts/checks.mk`` passes them in ``CHECK_VT_BUDGETS``.
+Release 2.0's tile, with 35.05% SLVT (row 121), is over the tile's 28%.
 
 Overlap with the floorplan check
 --------------------------------
@@ -226,6 +222,7 @@ channels          ``u_tile_2`` moved 12 um east                    channels 13.8
 outline           ``u_tile_1`` turned from ``FS`` to ``N``         ``south_orientation`` 1 not ``MX``, FAIL
 outline           ``u_tile_2`` moved 12 um east                    ``columns_stacked`` 1 column offset, FAIL
 Vt mix            ``SLVT_MAX=4``                                   tile 9.65% and all 6.04% against 4%, FAIL
+Vt mix            ``TILE_SLVT_MAX=10`` on release 2.1's layout     tile 10.37% against 10%, FAIL (row 142)
 eco-start         a start DEF cut off after 1,000 bytes            hash differs from the recorded one, FAIL
 eco-start         ``THREADS=6``, no hash recorded at that count    ``no hash recorded``, FAIL
 eco-except        a removed-cell list with one cell more and the   names listed but not swept, FAIL

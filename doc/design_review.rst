@@ -418,10 +418,12 @@ before it.
      - serious
      - The tile is synthesized at the tool's own SLVT price and high effort
        (1,176.9 um², below release 1.3's 1,178.4). Layout repair swaps Vt in
-       place before any sizing, and hold uses the delay cells. SLVT is
-       budgeted by level (tile 38%, top 5%, block 28%).
-     - the tile-only trials (runs.csv rows 111 to 116) and sign-off at
-       +36.7 ps, 68.13% and 35.05% SLVT (row 121, ``make checks``)
+       place before any sizing, and hold uses the delay cells. Each level
+       and the block are held to 28% SLVT and the top to 5%; the tile's Vt
+       recovery after routing keeps it within that (10.37%, row 138).
+     - the tile-only trials (runs.csv rows 111 to 116), sign-off at
+       +36.7 ps and 68.13% (row 121), and the Vt check at 28% by level
+       (``make checks``, row 142)
      - none (the utilization and Vt checks fail on their own figures)
    * - 23
      - The tile bench fixes the drain 4 cycles after the last step, and the

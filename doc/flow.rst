@@ -139,8 +139,9 @@ synthesized with the default SLVT price of synthesis and at high effort,
 because its cells must fit release 1.3's outline at 667 ps. That built the
 tile in 1,176.9 um² of cells with 24.9% SLVT (the tile's synthesis at
 667 ps, recorded in the tools' notes), smaller than at the top's price and
-normal effort. The tile's SLVT budget is 38% (specification, Speed grade),
-which leaves the repairs room for their Vt swaps.
+normal effort. The tile is held to 28% SLVT like every level (specification,
+Speed grade, Vt shares by level), and its Vt recovery after routing gives back
+what the repairs' Vt swaps took beyond their need.
 
 The request table (``oxb_request_table``) is also synthesized alone by
 ``make synth-request-table``, with ``constraints/oxb_request_table.sdc``. That

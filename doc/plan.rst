@@ -498,32 +498,22 @@ paths, and the operand latency must stay within the 6 cycles allowed.
 Vt shares by level
 ------------------
 
-The specification allows SLVT for at most 28% of the block's cells. The
-tile may need more than that to close at its fixed area, while the top uses
-little (1.77% in release 1.4, row 100), so SLVT is budgeted by level: 38% of
-the tile's cells, 5% of the top's and 28% of the block's. The Vt check holds
-each level and the whole block to its budget.
+The requirements allow SLVT for at most 28% of cells, and every target holds
+at each level. The Vt check therefore holds the tile, the top and the whole
+block (twelve tiles and the top) each to 28%, and the top to a stricter 5%,
+since it needs little SLVT (1.77% in release 1.4, row 100). The tile stays
+within 28% through its Vt recovery after routing (see Margins and power at
+667 ps).
 
-The block stays within 28% even with both levels at their budgets. We count
-with about 9,700 cells per tile and about 63,500 at the top, a little above
-release 1.4's 9,584 and 58,408 (rows 99 and 100).
+=================== ========== ======== ==================
+Level               Cells      Budget   SLVT, release 2.1
+=================== ========== ======== ==================
+tile                9,597      28%      10.37%
+top                 58,679     5%       2.81%
+block               173,843    28%      7.82%
+=================== ========== ======== ==================
 
-=================== ========== ======== =================
-Level               Cells      Budget   SLVT cells
-=================== ========== ======== =================
-12 tiles of 9,700   116,400    38%      44,232
-top                 63,500     5%       3,175
-block               179,900             47,407 (26.4%)
-=================== ========== ======== =================
-
-In general the budgets keep the block within 28% as long as
-``0.38 A + 0.05 T <= 0.28 (A + T)``, where ``A`` is the cell count of the
-twelve tiles and ``T`` that of the top, that is ``T >= 0.435 A``. With 63,500 cells at the
-top the tiles may hold up to 146,000 cells (about 12,170 each), and with
-116,400 cells in the tiles the top needs at least 50,600. With the top at
-its 5%, the tile could take up to 40.5% before the block reached 28%, so the
-tile's 38% keeps 2.5 points in hand should the cell counts differ from those
-above.
+The figures are those of the release run's checks (row 138).
 
 Margins and power at 667 ps
 ===========================

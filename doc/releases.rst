@@ -102,7 +102,9 @@ What changed
 - The tile is synthesized at the tool's own SLVT price and high effort, and
   its layout repair swaps Vt in place before any sizing. Hold uses delay
   cells in both levels and is aimed at 14 ps (tile) and 22 ps (top) at global
-  route. SLVT is budgeted by level: tile 38%, top 5%, block 28%.
+  route. SLVT is budgeted by level: tile 38%, top 5%, block 28%. The tile's
+  35.05% is therefore over the requirements' 28% at its level, which release
+  2.1 meets (10.37%).
 - The power goal is 130 mW at 667 ps.
 - Release 1.4's ECO machinery left the head. The frozen tables start from
   release 1.3's layout, built from ``a8294f6`` by ``make start``.

@@ -140,3 +140,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 139,oxb_tile,"release 2.1 run: signoff --release on the build of row 138 (SIGNOFF PASS, 30 passed: frozen 4/4, faults 1/1, record 14/14; 321 s)",+25.3,0.0,+12.0 (fast),,0,0,1449.1 (no taps),9597,10.37,,bf5c74e,runs/tile_signoff.rst
 140,oxb_top,"release 2.1 run: signoff --release on the build of row 138 after row 139 (SIGNOFF PASS, 32 passed: frozen 7/7, goals 3/3 with 127.4 mW against 128, faults 18/18, record 18/18; 2,498 s)",+26.7,0.0,+10.6 (fast),,0,0,9819.8 (no taps),58679,2.81,127.40,bf5c74e,runs/top_signoff.rst
 141,both,"CI: .ci/run on a clean clone of bf5c74e with an empty HOME (make test 1,255 s, exit 0), beside row 138",,,,,,,,,,,bf5c74e,README.md
+142,both,"make checks CHECK_THREADS=3 with the Vt budgets at 28% by level, on make route-tile views-tile route-top THREADS=8 in an empty build folder (DEFs equal to row 138's: top a6397244, tile 349b3fd5): checks PASS, SLVT tile 10.37% of 9,597 and all levels 7.82% of 173,843 against 28%, top 2.81% of 58,679 against 5%; flat setup +21.1 ps, hold +11.2 ps (1 min 7 s). make check-vt with TILE_SLVT_MAX=10.0 on the same build: FAIL on slvt_oxb_tile (10.37% against 10%)",+21.1 (flat),0.0,+11.2 (flat),,0,0,,173843,7.82,,f31be95 + work,doc/checks.rst
+143,oxb_top,"make reset-check-top RESET_CHECK_PLUSARGS=+reset_ns=40: the four-state reset check with every reset held 40 ns, the interface's shortest (8 ring_clk cycles): RESET CHECK PASS",,,,,,,,,,,f31be95 + work,doc/plan/verification.rst

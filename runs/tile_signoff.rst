@@ -175,6 +175,6 @@ From the same run::
    drop/VSS 0.21729 % (at most 1), 1.52 mV at clkbuf_leaf_0_clk (13.176, 29.7)
    port_skew/func/SS/clk 0.0041658 ns (at most 0.03335), 0 of 459 port registers over
 
-Own checks on the same build: utilization 67.95%, SLVT 10.37% against the tile's 38% budget,
+Own checks on the same build: utilization 67.95%, SLVT 10.37% (the check's tile budget was then 38%; 28% from row 142),
 spare check PASS (5 of 5 modules complete, 60 cells, 22.2 um), equivalence of the Vt-recovered
 netlist with the RTL, scan shift through the four chains.

@@ -39,8 +39,8 @@ proc count_vt {def} {
     return [list $cells $slvt $tiles]
 }
 
-# Budgets by level (specification, Speed grade): the tile may take more than the block's share,
-# so long as the block stays within it.
+# Budgets by level (specification, Speed grade, Vt shares by level): each level and the block are
+# held to the requirements' 28%, and the top to its stricter 5%.
 set limit [env_or SLVT_MAX 28.0]
 set level_limit(oxb_tile) [env_or TILE_SLVT_MAX $limit]
 set level_limit(oxb_top) [env_or TOP_SLVT_MAX $limit]

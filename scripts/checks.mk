@@ -130,8 +130,9 @@ check-channels:
 check-outline:
 	$(call check_one,$(CHECK_LAYOUT_ENV) $(CHECK_LAYOUT_RUN) scripts/check_outline.tcl,$(CHECK_OUT)/check-outline.log)
 
-# SLVT budgets of the 667 ps grade by level, and the block's 28%
-CHECK_VT_BUDGETS := SLVT_MAX=28.0 TILE_SLVT_MAX=38.0 TOP_SLVT_MAX=5.0
+# SLVT at most 28% of cells at each level and of the block (the requirements' Vt mix), and the
+# specification's stricter 5% at the top
+CHECK_VT_BUDGETS := SLVT_MAX=28.0 TILE_SLVT_MAX=28.0 TOP_SLVT_MAX=5.0
 
 check-vt:
 	$(call check_one,$(CHECK_LAYOUT_ENV) $(CHECK_VT_BUDGETS) $(CHECK_LAYOUT_RUN) scripts/check_vt.tcl,$(CHECK_OUT)/check-vt.log)

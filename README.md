@@ -30,7 +30,7 @@ commit built again (rows 138 to 141). Release 2.0's come from its release run on
 | Sustained throughput, dilation-2 and stride-2 3x3 mix | >= 85% | 98.7% (7,148 cycles) | 98.7% (7,148 cycles) | sign-off bench, `test=workload` |
 | Read data to operand register | <= 6 cycles | 5 cycles on 38 loads, 11 to the first beat | 5 cycles on 38 loads, 11 to the first beat | `make bench-probe`, sign-off bench |
 | Grant and replay-mask update | 1 cycle | 1 cycle, loop +30.5 ps flat | 1 cycle, loop +30.4 ps flat | `make path-classes` |
-| SLVT share of cells | block <= 28%; by level: tile 38%, top 5% | tile 35.05%, top 2.46%, all 23.52% of 179,417 | tile 10.37%, top 2.81%, all 7.82% of 173,843 | checks |
+| SLVT share of cells | <= 28% at each level and of the block; top 5% | tile 35.05% (over 28%), top 2.46%, all 23.52% of 179,417 | tile 10.37%, top 2.81%, all 7.82% of 173,843 | checks |
 | Tile utilization | 68% (67.5% to below 68.5%) | 68.13% | 67.95% | checks |
 | Channels between tiles | <= 12 um | 1.98 to 2.12 um, empty | 1.98 to 2.12 um, empty | checks |
 | Outline, pins, pin order, M8, V8, M9 | as release 1.3 | frozen, unchanged at both levels | frozen, unchanged at both levels | sign-off frozen |
