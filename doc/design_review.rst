@@ -229,10 +229,12 @@ before it.
        sampled while the bits clear (``0x3c`` as ``0x14``). Simulation shows
        only all-old or all-zero.
      - serious
-     - The specification declares the data byte undefined from the
-       assertion of ``rst_n`` until the ring has seen the core ready again,
-       at most 8 ``ring_clk`` cycles after ``rst_n`` rises, and keeps the
-       reply's framing.
+     - The specification declares the data byte undefined when the edge
+       that loads it (the one at which the reply header is taken
+       downstream, or the one after the edge that takes the address byte if
+       that is later) falls in the window from the assertion of ``rst_n``
+       until the ring has seen the core ready again, at most 8 ``ring_clk``
+       cycles after ``rst_n`` rises, and keeps the reply's framing.
      - ``test=read_core_reset`` accepts any data byte there and checks the
        framing
      - ``reply_cut_in_core_reset``
@@ -284,8 +286,8 @@ before it.
        shows.
      - minor
      - The window ends at most 8 ``ring_clk`` cycles after ``rst_n``
-       rises, and the specification says that only the first two ring
-       cycles after ``rst_n`` falls can give a mix.
+       rises, and the specification says that only a loading edge in the
+       first two ring cycles after ``rst_n`` falls can give a mix.
      - ``test=read_core_reset``
      - none
    * - 3.5

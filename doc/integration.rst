@@ -173,14 +173,21 @@ Reset and bring-up
 ==================
 
 Both clocks must run while either reset is asserted, and each reset must
-stay asserted for at least 4 ``ring_clk`` cycles (20 ns). Ready outputs fall
-before the logic behind them enters reset and rise after it has left, so a
-transfer offered in the first cycle with ready high is taken as usual.
+stay asserted for at least 8 ``ring_clk`` cycles (40 ns). The ring's port
+reset acts at the fifth edge that samples ``ring_rst_n`` low and the
+synchronizer may take one cycle more, so a reset of that length has every
+ready and ``ring_out_valid`` low when it ends. Ready outputs fall before the
+logic behind them enters reset and rise after it has left, ``desc_ready``
+and ``ring_in_ready`` no more than 8 cycles of their clock after the
+release, so a transfer offered in the first cycle with ready high is taken
+as usual. Either clock may be stopped while
+neither reset is asserted; the other domain goes on, and what needs the
+stopped one waits for it.
 
 A first start goes as follows.
 
 #. Start ``clk`` and ``ring_clk``, and hold ``scan_en`` low.
-#. Assert ``rst_n`` and ``ring_rst_n`` together for at least 20 ns, then
+#. Assert ``rst_n`` and ``ring_rst_n`` together for at least 40 ns, then
    release both.
 #. Send the layer's writes over the ring, one packet each (header with
    ``op`` 0 and the node's ``hop``, address, data). For example,
@@ -200,8 +207,14 @@ After a core reset alone, the shadow registers keep their values, so a
 fresh commit and a flagged descriptor restore the running layer. From
 release 1.4 that commit is confirmed by a read, as in the first start. A
 ring reset alone clears the shadow registers but leaves the active
-configuration, and is meant for the whole ring at once. The interface
-specification lists each port's behaviour under each reset.
+configuration, and is meant for the whole ring at once. Whether a commit
+pending at a ring reset was copied, and so whether its flagged descriptor
+still waits, cannot be seen at the ports; the copy can happen until 5
+``ring_clk`` cycles after ``ring_rst_n`` falls, never later. A sequencer
+therefore resets the ring alone only while no commit waits for the read that
+confirms it, and otherwise resets the core with it and starts as after a
+core reset. The interface specification lists each port's behaviour under
+each reset.
 
 Programming the ring and committing
 ===================================
@@ -261,9 +274,13 @@ In every release with reads, a read waits at its node's head while a commit
 for that node is unacknowledged. It therefore returns the configuration
 after the copy, and it stops the ring meanwhile, every byte behind it
 included. A read sent before the flagged descriptor holds the ring until
-that descriptor arrives. A reply whose data byte is taken while a core reset
-is on its way in (from ``rst_n`` falling until 8 ``ring_clk`` cycles after
-it rises) can carry any value and is read again after the reset.
+that descriptor arrives. The data byte is loaded at the ``ring_clk`` edge at
+which the reply header is taken downstream, or at the edge after the one
+that takes the address byte if that is later. A reply whose data byte is
+loaded at an edge while a core reset is on its way in (from ``rst_n``
+falling until the ring has seen the core ready again, at most 8
+``ring_clk`` cycles after it rises) can carry any value and is read again
+after the reset.
 
 Release 1.3 and earlier also hold a read, like a commit, while the core is
 in reset or not yet aligned after a reset. A read for a node whose core is

@@ -273,8 +273,9 @@ Valid and ready
 A transfer takes place at a rising edge of the port's clock at which valid
 and ready are both high. The block looks at an input beat only on a
 transfer, so a source may drop valid or change its data before the beat is
-taken. The block lowers and raises its ready outputs as it likes, and a
-source may hold valid high for any time.
+taken. A ready output is low only while the queue or buffer behind it is
+full, while a rule of this specification holds the port, or around a reset,
+and a source may hold valid high for any time.
 
 Once the block raises ``psum_valid`` or ``ring_out_valid``, that valid stays
 high, and the data and flags with it stay unchanged, until the beat is
@@ -333,10 +334,11 @@ columns 8 to 11. The same window as the first of a new configuration is
 ``0x8297``.
 
 The descriptor queue holds 4 descriptors, and ``desc_ready`` falls when it
-is full. Windows are computed and their partial sums leave in the order in
-which their descriptors were taken. A descriptor with ``new_config`` waits at
-the head of the queue until a commit is pending (see
-`Configuration commit`_).
+is full. The address generators can take further descriptors beyond the
+queue's 4, and how many is free. Windows are computed and their partial
+sums leave in the order in which their descriptors were taken. A descriptor
+with ``new_config`` waits at the head of the queue until a commit is pending
+(see `Configuration commit`_).
 
 Computation
 -----------
@@ -498,9 +500,10 @@ register's value. Bits that the register map does not list read 0, and an
 address outside the map reads ``0x00``. The reply header leaves when the read's
 header goes on, and the data byte leaves in place of the address byte, so
 a read takes exactly the ring slots of its reply. The data byte holds the
-active register as it is in the ring cycle in which the address byte is
-taken. A core reset clears the active registers to their defaults, with
-the undefined window given under `Resets`_.
+active register as it is at the ``ring_clk`` edge at which the reply header
+is taken downstream, or at the edge after the one that takes the address
+byte if that is later. A core reset clears the active registers to their
+defaults, with the undefined window given under `Resets`_.
 
 From release 1.4 the reply header's low bit tells whether the node's last
 commit still stands. The bit is set while the ring sees the core not ready,
@@ -619,8 +622,10 @@ reply:
   a reset of either domain, is dropped.
 * A commit taken in the ring cycles between the core becoming ready and the
   ring seeing it is dropped as well. After a core reset these cycles end at
-  most 8 ``ring_clk`` cycles after ``rst_n`` rises, and after a ring reset
-  they can fall in the first cycles in which ``ring_in_ready`` is high again.
+  most 8 ``ring_clk`` cycles after ``rst_n`` rises. After a ring reset
+  alone, with the core running, the ring sees the core ready by the first
+  cycle in which ``ring_in_ready`` is high again, so no commit taken then is
+  dropped.
 * A commit taken after ``rst_n`` falls but before the ring has seen the
   reset goes out as a request, and the core reset discards it like any
   pending commit (see `Resets`_). The ring sets the header bit once it sees
@@ -631,13 +636,18 @@ core reset arrives before the copy. So a read sent behind a commit returns
 ``0xC0`` when that commit has been copied and ``0xC1`` when it was lost.
 The header has the same lag at the start of a core reset. A read whose
 header goes on after ``rst_n`` falls but before the ring has seen the reset
-can still return ``0xC0``, and its data byte then lies in the undefined
-window of `Resets`_.
+can still return ``0xC0``, and the edge that loads its data byte then lies
+in the undefined window of `Resets`_.
 
 A commit stays pending for as long as no flagged descriptor reaches the
 head of the queue. Descriptors without the flag keep running on the old
 configuration meanwhile. A second flagged descriptor waits for a second
 commit.
+
+Whether a commit pending at a ring reset was copied, and so whether its
+flagged descriptor still waits, cannot be seen at the ports. A sequencer
+therefore resets the ring alone only while no commit waits for the read that
+confirms it, and otherwise resets the core with it (see `Resets`_).
 
 Bank mapping
 ------------
@@ -777,18 +787,28 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
 goes through its own reset synchronizer, and both clocks must run while
-either reset is asserted. Each reset must stay asserted for at least 4
-``ring_clk`` cycles (20 ns in func mode), so that the other domain always
-sees it.
+either reset is asserted. Either clock may be stopped while neither reset is
+asserted. The other domain goes on, and what needs the stopped one waits for
+it.
+
+Each reset must stay asserted for at least 8 ``ring_clk`` cycles (40 ns in
+func mode). The ring's port reset acts at the fifth edge that samples
+``ring_rst_n`` low, the synchronizer may take one cycle more to see the
+assertion, and 8 cycles match the 8-cycle bound on the outputs below, so
+every ready and ``ring_out_valid`` is low when a reset of legal length ends,
+the other domain has seen it, and a source may send from the first cycle in
+which a ready is high.
 
 Every ready output, and ``psum_valid``, falls at least one cycle before the
 logic behind it enters reset and rises only after that logic has left it.
 ``psum_valid`` may so withdraw a beat that was not taken. ``bank_req_valid``
 and ``ring_out_valid`` fall when their logic enters reset. Each of these
 outputs falls no more than 8 cycles of its clock after its reset port is
-asserted, and stays low while the logic behind it is in reset. A transfer
-offered in the first cycle in which a ready is high again is taken and
-handled like any other.
+asserted, and stays low while the logic behind it is in reset.
+``desc_ready`` and ``ring_in_ready`` rise again no more than 8 cycles of
+their clock after their reset port is released. A transfer offered in the
+first cycle in which a ready is high again is taken and handled like any
+other.
 
 A core reset alone does the following.
 
@@ -831,21 +851,29 @@ A core reset and a read meet as follows.
   (``0x00`` at every address), since no commit packet taken after the reset
   has been copied yet.
 * A read that has gone on is always answered with both reply bytes. Its
-  data byte is undefined when its address byte is taken in the window from
-  the assertion of ``rst_n`` until the ring has seen the core ready again,
-  which ends at most 8 ``ring_clk`` cycles after ``rst_n`` rises. The
-  active registers clear on a core edge a few core cycles after ``rst_n``
-  falls, which the ring does not see in time, so the byte can be the old
-  value, the default or a mix of their bits. In practice only the first two
-  ring cycles after ``rst_n`` falls can give a mix. Outside the window the
-  byte is exact. A sequencer that resets the core reads back after the
-  reset.
+  data byte is undefined when the edge that loads it (the edge at which the
+  reply header is taken downstream, or the edge after the one that takes the
+  address byte if that is later, see `Configuration read-back`_) falls in
+  the window from the assertion of ``rst_n`` until the ring has seen the
+  core ready again, which ends at most 8 ``ring_clk`` cycles after ``rst_n``
+  rises. The active registers clear on a core edge a few core cycles after
+  ``rst_n`` falls, which the ring does not see in time, so the byte can be
+  the old value, the default or a mix of their bits. In practice only an
+  edge in the first two ring cycles after ``rst_n`` falls can give a mix.
+  Outside the window the byte is exact. A sequencer that resets the core
+  reads back after the reset.
 
 A ring reset alone does the following.
 
 * It clears the shadow registers and discards a commit that was pending. A
   commit is either taken whole, with the shadow values from before the
-  reset, or not at all.
+  reset, or not at all. A pending commit can still be copied, when its
+  flagged descriptor reaches the head of the queue, until 5 ``ring_clk``
+  cycles after ``ring_rst_n`` falls, never later. Whether a commit pending
+  at a ring reset was copied, and so whether its flagged descriptor still
+  waits, cannot be seen at the ports. A sequencer therefore resets the ring
+  alone only while no commit waits for the read that confirms it, and
+  otherwise resets the core with it and starts as after a core reset.
 * It never changes the active configuration. Windows keep running, and a
   flagged descriptor at the head of the queue waits for a fresh commit.
 * It drops a packet that was partly taken or partly passed on, including a
@@ -863,10 +891,10 @@ A ring reset alone does the following.
   header stays ``0xC1`` until a commit is taken with the core ready,
   although the active configuration still stands, because the shadow
   registers were cleared and must be written again before the next commit.
-  A commit taken in the first cycles after the reset can be dropped (see
-  `Configuration commit`_). In release 1.3 and earlier such a read is held
-  until the ring has seen the core ready again, and then returns ``0xC0``
-  and the active configuration.
+  With the core running, no commit taken once ``ring_in_ready`` is high
+  again is dropped (see `Configuration commit`_). In release 1.3 and
+  earlier such a read is held until the ring has seen the core ready again,
+  and then returns ``0xC0`` and the active configuration.
 
 When both resets are asserted, both domains return to their reset state.
 After both have ended, the sequencer writes the shadow registers, sends a
@@ -910,12 +938,17 @@ Rate and latency
 
 With no bank conflicts, descriptors and weights always offered and
 ``psum_ready`` high, a stream of 12-pixel windows with ``R`` = 9 runs one
-wave a cycle. The partial-sum port sends at most one beat a cycle, so at
-``OC`` = 4 windows with ``R`` below 6 are limited by it.
+wave a cycle. The partial-sum port sends at most one beat a cycle, and the
+collector's three drain credits let at most three windows of ``B`` beats
+finish every ``15 + B`` cycles. With ``psum_ready`` high, 12-pixel windows
+therefore follow at most one every 7 cycles at ``OC`` = 3 and 4 and one every
+6 cycles at ``OC`` = 2, which sets the rate of windows with ``R`` below 7
+(below 6 at ``OC`` = 2).
 
-With ``psum_ready`` high and no earlier window waiting in the collector, a
-window's first beat is offered at most 12 cycles after the cycle in which
-the read data of its last wave is on ``bank_rdata``.
+With ``psum_ready`` high, a window's first beat is offered at most 12
+cycles after the cycle in which the read data of its last wave is on
+``bank_rdata``, when every earlier window has sent its last beat by that
+cycle.
 
 The throughput figure is ``sustained_pct = 100 x column-steps / (12 x
 cycles)``, counted from the first descriptor taken to the last partial-sum

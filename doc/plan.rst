@@ -182,11 +182,12 @@ The credits cover the round trip from that load to the slot becoming free.
 With one-cycle waves the last wave loads one cycle before ``L``, its sums
 reach the collector at ``L+12``, and six beats at ``OC`` = 4 load into the
 output register at the earliest from ``L+13`` to ``L+18``. With the credit
-pulse registered, the credit is back about 20 cycles after it was taken. Windows of ``R`` steps
-follow every ``R`` cycles, so ``ceil(20 / R)`` credits keep the stream at
-full rate. Three credits cover ``R`` = 7 and up, which includes the 3x3
-layers of the mix. At ``R`` = 6 the credits cost a little, and below 6 the
-partial-sum port itself, at one beat a cycle, sets the rate.
+pulse registered, the round trip is 21 cycles (``15 + B`` for a window of
+``B`` beats; Periphery of the top, Collector, Credits). Windows of ``R``
+steps follow every ``R`` cycles, so ``ceil(21 / R)`` credits keep the stream
+at full rate. Three credits cover ``R`` = 7 and up, which includes the 3x3
+layers of the mix, and below ``R`` = 7 the credits set the rate, one
+12-pixel window every 7 cycles (every 6 at ``OC`` = 2).
 
 When ``psum_ready`` is low the collector fills, the credits run out and the
 last wave of the next window waits. Earlier waves of that window still run,
@@ -262,8 +263,10 @@ Ring reset alone
 
 Both resets
    Every register of both domains returns to its reset value. The two
-   releases may come in either order, because a commit packet waits in the
-   ring until the core is ready.
+   releases may come in either order. A commit that the ring takes before it
+   sees the core ready is dropped and shows as ``0xC1`` in the next reply
+   header, so the sequencer's read after the commit finds it and the commit
+   is sent again.
 
 Scan
 ====

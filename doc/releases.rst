@@ -42,6 +42,28 @@ What changed
 
 The trials are in ``runs/margins_2.1.rst`` (rows 126 to 136).
 
+The documents of the head state these rules of release 2.1's block, which
+the documents of the release gave wrongly or not at all (no RTL, constraint
+or layout change):
+
+- Each reset stays asserted for at least 8 ``ring_clk`` cycles (40 ns), and
+  ``desc_ready`` and ``ring_in_ready`` rise within 8 cycles of the release
+  (interface specification, Resets).
+- A read-back data byte is the active register at the edge at which the
+  reply header is taken downstream, or the edge after the address byte is
+  taken if later, and its undefined window is counted by that edge
+  (Configuration read-back, Resets).
+- 12-pixel windows follow at most one every 7 cycles at ``OC`` = 3 and 4 and
+  every 6 at ``OC`` = 2, set by the drain credits (Rate and latency).
+- A ring reset alone is used only while no commit waits for its confirming
+  read; otherwise the core is reset with it (Resets).
+- Readies, descriptors beyond the queue, stopped clocks and commits after a
+  ring reset alone (Valid and ready, Descriptors, Resets, Configuration
+  commit).
+
+The Vt check of the head holds the tile to 28% SLVT, as every level and the
+block (specification, Vt shares by level); release 2.1's tile has 10.37%.
+
 Figures
 -------
 

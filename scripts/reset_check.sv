@@ -8,9 +8,10 @@
 // oxb_top: every control output is known once its reset has acted, and idle after it
 module reset_check_top;
 
-  // Each reset port must stay low for 4 ring_clk cycles (20 ns). An output
-  // may take up to 8 cycles of its clock after the reset is asserted to
-  // settle, so it is judged from the later of that and the release.
+  // The interface's shortest reset is 8 ring_clk cycles (40 ns). The check
+  // holds 20 ns unless +reset_ns says otherwise, with no input offered. An
+  // output may take up to 8 cycles of its clock after the reset is asserted
+  // to settle, so it is judged from the later of that and the release.
   real reset_ns = 20.0;
   real check_ns = 300.0;
   real period_ns = 0.667;

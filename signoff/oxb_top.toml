@@ -68,14 +68,16 @@ reason = "shadow configuration, copied in one core cycle behind the synchronized
 
 # A read waits at the ring's head while the synchronized acknowledge shows a commit pending, and
 # the output register's clock gate opens only then, so the active configuration is still while it
-# is sampled. A read for a core that is not ready is answered at once: the configuration is then
-# held in reset or still, apart from the reset's first cycles, where the interface leaves the data
-# byte undefined.
+# is sampled. The data byte is loaded at the ring_clk edge at which the reply header is taken
+# downstream, or at the edge after the one that takes the address byte if that is later. A core
+# reset clears the active registers a few core cycles after rst_n falls, which the ring does not
+# see in time, so the interface leaves the byte undefined when that edge falls in the window from
+# the assertion of rst_n until the ring has seen the core ready again.
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.cfg_q"]
 to = ["u_ring.out_data_q"]
-reason = "active configuration sampled for a read-back, behind the synchronized acknowledge; undefined only in the core reset's window, as the interface specifies"
+reason = "active configuration sampled for a read-back behind the synchronized acknowledge, at the edge at which the reply header is taken downstream or the edge after the one that takes the address byte if later; undefined only when that edge falls in the core reset's window, as the interface specifies"
 
 [[crossing]]
 scheme = "reset"

@@ -61,9 +61,12 @@ A register under a logic reset shows its reset value from the cycle after
 the reset goes low (cycle 5), and it makes its first normal update at the
 end of cycle 4 after release. The shadow registers and the request toggle
 are cleared at the end of ring cycle 4, three ring cycles after
-``ring_running`` fell. The reset pins must stay low for at least one cycle
-of their clock with the clock running, because both edges pass the
-synchronizer.
+``ring_running`` fell. The reset pins must stay low for at least 8
+``ring_clk`` cycles with both clocks running (interface specification,
+Resets): the ring's port reset acts at edge 4, the fifth edge that samples
+the pin low, the synchronizer may take one cycle more to see the assertion,
+and 8 cycles match the interface's 8-cycle bound on the outputs, so every
+ready and ``ring_out_valid`` is low when a reset of legal length ends.
 
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -97,8 +100,10 @@ What each reset alone does
      - held at 0 while the core sees the ring in reset, then aligned to the
        request (0)
    * - ``ring_in_ready``
-     - unchanged, but local writes wait while the ring sees an
-       unacknowledged commit, and commits also wait for ``core_ready``
+     - unchanged. Local writes, commits and reads wait while the ring sees
+       an unacknowledged commit and ``core_ready`` high. Once the ring sees
+       ``core_ready`` low, a local commit is dropped and a local read is
+       answered at once with ``0xC1``.
      - low from ring cycle 4 to ring cycle 6
    * - ``ring_out_valid``, ``ring_out_data``
      - unchanged
@@ -129,17 +134,24 @@ come). A header is ``{op[1:0], hop[5:0]}``.
 * A local write (op 0, hop 0) takes an address byte and a data byte. The
   data byte is written into the shadow register of that address, and other
   addresses are ignored.
-* A local commit (op 1, hop 0) flips the request toggle.
-* A local header with op 2 or 3 is consumed alone.
+* A local commit (op 1, hop 0) flips the request toggle when the
+  synchronized ``core_ready`` is high, and is otherwise consumed without
+  effect.
+* A local read (op 2, hop 0) is answered in its place. Its header leaves as
+  the reply header, ``0xC0``, or ``0xC1`` while no commit has been taken
+  with ``core_ready`` high since the ring last saw it low
+  (``commit_kept_q``). Its address byte leaves as the register's value from
+  the active configuration, loaded into the output register when the
+  address byte leaves the buffer.
+* A reply (op 3) passes on unchanged at any hop.
 
-The ring holds a local write header at the head while a commit is
-unacknowledged (request toggle differs from the synchronized acknowledge)
-and the synchronized ``core_ready`` is high, because a core in reset drops
-the pending commit anyway,
-and a local commit header also until the synchronized ``core_ready`` is
-high. ``ring_in_ready`` falls in the cycle after such a header is taken,
-so no byte behind it enters until the header may go on, and packets behind
-the held one wait too. A forwarded byte waits only for the output register.
+The ring holds a local write, commit or read header at the head while a
+commit is unacknowledged (request toggle differs from the synchronized
+acknowledge) and the synchronized ``core_ready`` is high. A core that is
+not ready drops the pending commit anyway, so nothing waits for the core's
+state itself. ``ring_in_ready`` falls in the cycle after such a header is
+taken, so no byte behind it enters until the header may go on, and packets
+behind the held one wait too. A forwarded byte waits only for the output register.
 For example, ``00 05 3c 40`` (write 0x3c to address 0x05, then commit) sets
 the pad register and flips the toggle, and the next local write waits until
 the core has taken the commit.
@@ -177,12 +189,16 @@ Register           Bits  Reset          Use
 ``spare_q``        8     none, gated    byte taken while the head waits
 ``head_valid_q``   1     0              head entry holds a byte
 ``spare_valid_q``  1     0              spare entry holds a byte
-``body_q``         2     0              bytes of the packet still to come
+``body_q``         2     0              bytes of the packet still to come, 3 for
+                                        a local read's address byte
 ``local_q``        1     0              the packet is for this node
 ``address_q``      8     none, gated    address of a local write
 ``out_valid_q``    1     0 (port reset) drives ``ring_out_valid``
 ``out_data_q``     8     none, gated    drives ``ring_out_data``
 ``req_q``          1     0              request toggle
+``commit_kept_q``  1     none, gated    a commit taken with ``core_ready`` high since
+                                        the ring last saw it low (loaded while it is
+                                        low, so every ring reset sets its value)
 ================== ===== ============== =============================================
 
 The synchronizers ``u_ack_sync`` and ``u_ready_sync`` bring the acknowledge
@@ -211,9 +227,10 @@ These rules hold (they include the fixes of the second design review):
    running, ``ack_q`` takes the synchronized request, and ``core_ready``
    rises together with it. This happens after a core reset and after a
    ring reset.
-3. The ring holds a local commit until it sees ``core_ready`` high and
-   until the previous commit is acknowledged. It holds a local write until
-   the previous commit is acknowledged.
+3. The ring holds a local write, commit or read while the previous commit
+   is unacknowledged and it sees ``core_ready`` high. A local commit that it
+   takes while it sees ``core_ready`` low is dropped, and a local read is
+   then answered at once.
 4. ``ring_running`` falls two ring cycles before the shadow registers and
    the request toggle are cleared, so the core stops reading the request
    while the shadow registers are still valid.
@@ -224,7 +241,8 @@ These rules hold (they include the fixes of the second design review):
 The copy from the shadow registers to ``cfg_q`` is a qualified crossing.
 The shadow bits are stable from at least one ring cycle before the request
 flips (the commit header follows the last data byte) until the ring has seen
-the acknowledge, because rule 3 holds back every local write meanwhile. The
+the acknowledge, because rule 3 holds back every local write meanwhile while
+the core is ready, and a core that is not ready makes no copy. The
 core takes the copy at least three core cycles after the request flip (two
 synchronizer stages and the ``commit_pending`` register). The path needs a
 maximum delay of one core period in the constraints, and a false path is
@@ -235,7 +253,10 @@ A commit that the ring accepts within about three ring cycles before a core
 reset can be acknowledged by rule 2 without being applied, which is why a
 fresh commit is always needed after a core reset. A commit that the core
 takes in the cycle in which it first sees a ring reset is applied, because
-the shadow registers are still valid then.
+the shadow registers are still valid then. Nothing at the ports shows which
+way that went, so the interface specification (Resets) has a sequencer
+reset the ring alone only while no commit waits for the read that confirms
+it.
 
 =============== ===== ========== ================================================
 Register        Bits  Reset      Use
@@ -297,14 +318,16 @@ Cycle Event
 21    the credit can be taken again (the feed counts it at the end of 20)
 ===== ==========================================================
 
-The loop is 21 cycles. With C credits and one window of R steps every R
-cycles, window k + C loads its last wave in cycle C x R, so the stream runs
-without a stall when C x R is at least 21. At C = 3 that is R of 7 or more,
-and R = 9 has 6 cycles to spare. C = 2 would need R of 11 or more. The port
-itself needs R of at least 6 for windows of twelve pixels (six beats at
-OC = 4). A simulation of the collector with a credit model of the feed
-measured ``drain_credit`` 20 cycles after the load (the model counts the
-credit in the pulse cycle) and no stall over 60 windows at R = 9.
+The loop is 21 cycles, and 15 + B cycles for a window of B beats. With C
+credits and one window of R steps every R cycles, window k + C loads its
+last wave in cycle C x R, so the stream runs without a stall when C x R is
+at least 21. At C = 3 that is R of 7 or more, and R = 9 has 6 cycles to
+spare. C = 2 would need R of 11 or more. Below R = 7 the credits set the
+rate, one 12-pixel window every 7 cycles at OC = 3 and 4 (and every 6 at
+OC = 2), before the port's one beat a cycle would. A simulation of the
+collector with a credit model of the feed measured ``drain_credit`` 20
+cycles after the load (the model counts the credit in the pulse cycle) and
+no stall over 60 windows at R = 9.
 
 =================== =========== ============== ===========================================
 Register            Bits        Reset          Use
@@ -361,8 +384,9 @@ as ``\u_tile[0]``. The twelve tiles are therefore written out one by one as
 in group c / 4.
 
 Every data register bank with an enable is clocked through
-``oxb_clock_gate``: 14 gates in the ring (head, spare, output, address and
-one per shadow register), one in ``u_config`` and 41 in the collector
-(36 entry column banks, 3 live masks, the data and the flags). Single
+``oxb_clock_gate``: 15 gates in the ring (head, spare, output, address, the
+commit record and one per shadow register), one in ``u_config`` and 41 in
+the collector (36 entry column banks, 3 live masks, the data and the
+flags). Single
 control flops (valid bits, pointers and the packet state) hold through
 their own logic.

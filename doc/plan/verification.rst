@@ -485,9 +485,12 @@ are in ``tools/reset_check.mk``. A level passes when the simulator exits 0
 and prints ``RESET CHECK PASS``, and the logs go to ``build/reset_check/``.
 
 The top check holds both resets low from time 0 for 20 ns with both clocks
-running, which is the shortest reset that Resets in the interface
-specification allows (4 ``ring_clk`` cycles). It then resets the core alone
-and the ring alone, 20 ns each. Every valid and ready input stays low, and
+running (4 ``ring_clk`` cycles, half of the shortest reset that Resets in
+the interface specification allows, 8 cycles or 40 ns). It then resets the
+core alone and the ring alone, 20 ns each. No input is offered, so a reset
+shorter than allowed still has to leave every judged output known;
+``RESET_CHECK_PLUSARGS=+reset_ns=40`` runs it at the shortest legal reset
+(passed, row 143). Every valid and ready input stays low, and
 the data inputs (``bank_rdata``, ``wgt_data``, ``desc_data``,
 ``ring_in_data``) stay unknown throughout, so unknown data must not reach a
 control output. The judged outputs are:
