@@ -142,3 +142,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 141,both,"CI: .ci/run on a clean clone of bf5c74e with an empty HOME (make test 1,255 s, exit 0), beside row 138",,,,,,,,,,,bf5c74e,README.md
 142,both,"make checks CHECK_THREADS=3 with the Vt budgets at 28% by level, on make route-tile views-tile route-top THREADS=8 in an empty build folder (DEFs equal to row 138's: top a6397244, tile 349b3fd5): checks PASS, SLVT tile 10.37% of 9,597 and all levels 7.82% of 173,843 against 28%, top 2.81% of 58,679 against 5%; flat setup +21.1 ps, hold +11.2 ps (1 min 7 s). make check-vt with TILE_SLVT_MAX=10.0 on the same build: FAIL on slvt_oxb_tile (10.37% against 10%)",+21.1 (flat),0.0,+11.2 (flat),,0,0,,173843,7.82,,f31be95 + work,doc/checks.rst
 143,oxb_top,"make reset-check-top RESET_CHECK_PLUSARGS=+reset_ns=40: the four-state reset check with every reset held 40 ns, the interface's shortest (8 ring_clk cycles): RESET CHECK PASS",,,,,,,,,,,f31be95 + work,doc/plan/verification.rst
+144,both,"make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone of 63ef467 with an empty build folder (56 min 39 s, beside CI): release 1.3 built from a8294f6, DEFs equal to row 138's (top a6397244, tile 349b3fd5), SIGNOFF PASS at oxb_tile (29 passed), SIGNOFF OPEN at oxb_top (30 passed; goals open on die_area_um2 62,714 against the lock's 55,000, the pending row), checks (Vt at 28% by level) and own-checks PASS, figures equal to release 2.1's",+26.7,0.0,+10.6 (fast),,0,0,9819.8 (no taps),58679,2.81,127.40,63ef467,runs/top_signoff.rst
+145,both,"CI: .ci/run on a clean clone of 63ef467 with an empty HOME (make test 1,284 s, exit 0), beside row 144",,,,,,,,,,,63ef467,README.md

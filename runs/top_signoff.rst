@@ -574,3 +574,16 @@ The worst setup path is now the route stage's, and no input port is among the fi
 (all above +33.7 ps). The worst drop moved from beside ``u_tile_11`` into the spine at x = 98 um, and was not
 traced further. The bench's twelve runs took 52 s in all. DRC ran on 130 of the die's 648 windows
 (84,472 stock markers not judged), as in every release.
+
+Head after the document fixes: clean checkout of ``63ef467`` (row 144)
+----------------------------------------------------------------------
+
+Release 2.1's layout built again (DEFs equal, top ``a6397244``, tile ``349b3fd5``) with the lock's
+new die-area goal of release 3.0 and its pending row. ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` ended SIGNOFF PASS at the tile (29 passed) and SIGNOFF OPEN at the top,
+on that row alone::
+
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 62714 (at most 55000) [open: 62,714.3 um² (release 2.1's outline, 354.078 x 177.120 um) against release 3.0's 55,000 um²; ...]
+   PASS  faults       18 of 18 items passed, 536 s
+   SIGNOFF OPEN oxb_top (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, record

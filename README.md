@@ -58,6 +58,11 @@ then passed at `oxb_tile` (row 139) and, after it, at `oxb_top` (row 140: frozen
 127.40 mW, faults 18 of 18, record). CI passed on a clean clone of the same commit (row 141, `make
 test` 1,255 s).
 
+After release 2.1 the head changes documents, the Vt check's tile bar (28%) and the lock's top
+die-area goal only. On a fresh clone of `63ef467`, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+built the same DEFs and ended SIGNOFF PASS at `oxb_tile` and SIGNOFF OPEN at `oxb_top` on the
+pending die-area row (row 144); CI passed beside it (row 145, `make test` 1,284 s).
+
 Each port class was first read by its clock terms. The descriptor queue's entries no longer read
 `desc_valid` in their shift select, so the valid reaches them only through their clock gates and
 the hold padding of the data bits is off its path (`runs/rtl_2.1.patch`, `make fold-diff`). Hold
@@ -77,7 +82,7 @@ and 129.85 mW.
 `signoff/pending` holds one row, `oxb_top:goals:die_area_um2`: the lock now carries release 3.0's
 top die-area goal of 55,000 um², and release 2.1's outline is 62,714.3 um² (354.078 x 177.120
 um). Release 3.0, which recovers that area, is deferred, so full sign-off of the head ends SIGNOFF
-OPEN on that row until then. No locked limit misstates the requirements. These weaknesses are
+OPEN at the top on that row alone until then (row 144; the tile passes). No locked limit misstates the requirements. These weaknesses are
 known.
 
 - Power is 127.40 mW against the 128 mW goal, 1.2 mW over the aim of 126.2 mW (release 1.4's
@@ -105,6 +110,13 @@ known.
   stream and clock phase than alone, and bank requests of read-back windows are not compared.
   At 667 ps they take 52 to 53 s in sign-off, over its 40 s guidance, which slows its gate
   simulation and mutants but fails nothing (the watchdogs count core cycles).
+- The interface's rules on the shortest reset (8 `ring_clk` cycles), the read-back sample edge,
+  the rate of windows below `R` = 7 and recovery after a ring reset that meets an unconfirmed
+  commit rest on the cases filed against release 2.1's documents and on the plan's tables. No test
+  was added for them (the benches are locked), the bench's throughput figure comes from the
+  workload mix alone, and which locked tests reach the other cases was not traced. The reset
+  check holds 20 ns by default, half the shortest legal reset, with no input offered; at 40 ns it
+  passed once (row 143).
 - The operand latency is measured only outside sign-off (`make bench-probe`), and a word loaded
   twice in a row counts once.
 - The tile bench checks the drain during reset only from the third reset of `test=reset` on. The
