@@ -120,7 +120,8 @@ equiv-fault: $(call equiv_netlist,oxb_tile,$(EQUIV_BASE_oxb_tile)) $(BUILD)/oxb_
 # Spare lists that must fail against the top's last RTL run: one spare flop left out, one spare
 # flop that the netlist lacks, and used spares that stand for a register the reference lacks or
 # for one that is paired already, and eqcheck open's output with its list taken out (as when no
-# budget got one). Each must end in the summary's FAIL line.
+# budget got one). Each must end in the summary's FAIL line; the lines that it prints from those
+# runs are marked 'expected:', since they report the planted fault, not the design.
 SPARES_FAULT_DIR := $(EQUIV_DIR)/spares_fault
 SPARES_FAULT_FIRST_FLOP = $$(awk '$$1 == "cell" && $$8 == "flop" { print $$3; exit }' $(BUILD)/oxb_top/spares.txt)
 
@@ -129,7 +130,8 @@ define spares_fault
 	    --open $(EQUIV_DIR)/oxb_top/open.txt --reference $(EQUIV_DIR)/oxb_top/in/ref.v $(3) > $(SPARES_FAULT_DIR)/$(1).log; \
 	then echo "equiv-spares-fault: $(1) passed"; exit 1; fi; \
 	grep -q '^FAIL  spare registers $(1):' $(SPARES_FAULT_DIR)/$(1).log || { tail -5 $(SPARES_FAULT_DIR)/$(1).log; exit 1; }; \
-	echo "$(1): fails as it must"; grep '^FAIL    ' $(SPARES_FAULT_DIR)/$(1).log | head -4 | cut -c1-150
+	echo "$(1): fails as it must, with (first lines, expected):"; \
+	grep '^FAIL    ' $(SPARES_FAULT_DIR)/$(1).log | head -4 | cut -c1-150 | sed 's/^/    expected: /'
 endef
 
 equiv-spares-fault: tools/equiv_spares.py

@@ -27,7 +27,8 @@ $(BUILD)/oxb_top/scan_chains.txt: $(BUILD)/oxb_top/5_scan_stitch.odb
 
 # One run: $(1) level, $(2) netlists, $(3) chain file, $(4) more simulator options, $(5) the
 # result that passes (pass, or fail for a netlist with a fault). Chain lengths go in as
-# plusargs. A run passes on exit 0 with SCAN PASS and no SCAN FAIL.
+# plusargs. A run passes on exit 0 with SCAN PASS and no SCAN FAIL. The bench's lines of a run
+# that must fail are printed marked 'expected:', since they report the planted fault.
 define scan_run
 	@mkdir -p $(SCAN_DIR)/$(1)
 	python3 scripts/scan_clock_gates.py $(SCAN_DIR)/$(1)/clock_gates.v $(2)
@@ -35,7 +36,7 @@ define scan_run
 	@start=$$(date +%s); status=0; \
 	$(SIM) -f $(SCAN_DIR)/$(1)/files.f --top oxb_scan_tb $(SCAN_SIM_FLAGS) $(4) \
 	    $$(awk '{ printf "+length%d=%d ", $$1, $$2 }' $(3)) > $(SCAN_DIR)/$(1)/sim.log 2>&1 || status=$$?; \
-	grep -E '^(chain|SCAN|ERROR)' $(SCAN_DIR)/$(1)/sim.log; \
+	grep -E '^(chain|SCAN|ERROR)' $(SCAN_DIR)/$(1)/sim.log$(if $(filter fail,$(5)), | sed 's/^/    expected: /'); \
 	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/$(1)/sim.log && ! grep -q 'SCAN FAIL' $(SCAN_DIR)/$(1)/sim.log; then \
 	  result=pass; \
