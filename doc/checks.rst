@@ -223,8 +223,10 @@ outline           ``u_tile_1`` turned from ``FS`` to ``N``         ``south_orien
 outline           ``u_tile_2`` moved 12 um east                    ``columns_stacked`` 1 column offset, FAIL
 Vt mix            ``SLVT_MAX=4``                                   tile 9.65% and all 6.04% against 4%, FAIL
 Vt mix            ``TILE_SLVT_MAX=10`` on release 2.1's layout     tile 10.37% against 10%, FAIL (row 142)
-eco-start         a start DEF cut off after 1,000 bytes            hash differs from the recorded one, FAIL
-eco-start         ``THREADS=6``, no hash recorded at that count    ``no hash recorded``, FAIL
+start             the start's top DEF cut off after 1,000 bytes    hash differs from the recorded one, FAIL
+                  (copy, ``START_DIR`` naming it)                  (row 146)
+start             ``START_THREADS=6``, no hash recorded at that    ``no hash recorded at START_THREADS=6``,
+                  count                                            FAIL (row 146)
 eco-except        a removed-cell list with one cell more and the   names listed but not swept, FAIL
                   last cells missing
 ================= ================================================ ==========================================

@@ -34,7 +34,8 @@ spares-check:
 	exit $$status
 
 # A copy of the top's DEF with the first listed spare one site east and one input of a logic spare
-# cut from its tie. The target passes only when the check then fails both unmoved and tied.
+# cut from its tie. The target passes only when the check then fails both unmoved and tied; the
+# lines that it prints from that run are marked 'expected:', since they report the planted fault.
 spares-check-fault:
 	@mkdir -p $(SPARES_OUT)
 	$(SPARES_CHECK) --level oxb_top --list $(BUILD)/oxb_top/spares.txt --def $(BUILD)/oxb_top/final.def \
@@ -42,7 +43,7 @@ spares-check-fault:
 	@log=$(SPARES_OUT)/spares_fault.log; \
 	$(SPARES_CHECK) --level oxb_top --list $(BUILD)/oxb_top/spares.txt --def $(SPARES_FAULT_DEF) \
 	    $(SPARES_LEFS_oxb_top) $(SPARES_LIMITS_oxb_top) > $$log 2>&1; \
-	status=$$?; grep -E '^FAIL|^check-spares' $$log; \
+	status=$$?; grep -E '^FAIL|^check-spares' $$log | sed 's/^/    expected: /'; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL  *unmoved ' $$log && grep -q '^FAIL  *tied ' $$log; then \
 	    echo "spares-check-fault: PASS, unmoved and tied fail on $(SPARES_FAULT_DEF)"; \
 	else \

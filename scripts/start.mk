@@ -3,12 +3,15 @@
 # rtl/ and tb/.
 #
 # The commit is checked out as a git worktree in $(START_DIR) and built there by its own
-# Makefile (make route-top: the tile and the top to GDS), at the thread count given, so that its
-# DEFs repeat; make start-check compares them with the hashes in runs/start_1.3.txt. Release
-# 1.4's metal-only change left the ports, pins, outline and upper grid of both levels as they are.
+# Makefile (make route-top: the tile and the top to GDS) at START_THREADS, the thread count at
+# which runs/start_1.3.txt recorded its DEFs, whatever THREADS the rest of the build uses, since
+# a layout is known to repeat only at a fixed count. make start-check compares the DEFs with
+# those hashes. Release 1.4's metal-only change left the ports, pins, outline and upper grid of
+# both levels as they are.
 
 START_COMMIT := a8294f65bf1a3436933798deaf65ad3eabffea21
 ECO_COMMIT := 142cd53
+START_THREADS := 8
 START_DIR := $(BUILD)/start_1.3
 START_TILE_DEF := $(START_DIR)/build/oxb_tile/final.def
 START_TOP_DEF := $(START_DIR)/build/oxb_top/final.def
@@ -21,7 +24,7 @@ $(START_DIR)/.git:
 
 $(START_TOP_DEF): $(START_DIR)/.git
 	test "$$(git -C $(START_DIR) rev-parse HEAD)" = $(START_COMMIT)
-	$(MAKE) -C $(START_DIR) --no-print-directory route-top THREADS=$(THREADS) > $(START_DIR).log 2>&1 || { tail -40 $(START_DIR).log; exit 1; }
+	$(MAKE) -C $(START_DIR) --no-print-directory route-top THREADS=$(START_THREADS) > $(START_DIR).log 2>&1 || { tail -40 $(START_DIR).log; exit 1; }
 	@test -f $@ && test -f $(START_TILE_DEF)
 
 $(START_TILE_DEF): $(START_TOP_DEF)
@@ -52,15 +55,15 @@ fold-diff: $(FOLD_DIR)/patched
 	(sha256sum rtl/* tb/oxb_top_tb.sv) | sed 's/^/# /'; \
 	if [ $$status -eq 0 ]; then echo "fold-diff: PASS, no difference"; else echo "fold-diff: FAIL"; exit 1; fi
 
-# Both start DEFs against the hashes recorded from two builds at the same thread count
+# Both start DEFs against the hashes recorded from two builds at START_THREADS
 .PHONY: start-check
 start-check: $(START_TOP_DEF)
 	@status=0; \
 	for level in oxb_tile oxb_top; do \
 	    def=$$(test $$level = oxb_tile && echo $(START_TILE_DEF) || echo $(START_TOP_DEF)); \
-	    recorded=$$(awk -v level=$$level -v threads=$(THREADS) '$$1 == level && $$3 == threads { print $$5 }' runs/start_1.3.txt); \
+	    recorded=$$(awk -v level=$$level -v threads=$(START_THREADS) '$$1 == level && $$3 == threads { print $$5 }' runs/start_1.3.txt); \
 	    built=$$(sha256sum $$def | cut -d' ' -f1); \
-	    if [ -z "$$recorded" ]; then echo "FAIL  $$level: no hash recorded at THREADS=$(THREADS)"; status=1; \
+	    if [ -z "$$recorded" ]; then echo "FAIL  $$level: no hash recorded at START_THREADS=$(START_THREADS)"; status=1; \
 	    elif [ "$$built" = "$$recorded" ]; then echo "pass  $$level $$def $$built"; \
 	    else echo "FAIL  $$level $$def $$built, recorded $$recorded"; status=1; fi; \
 	done; \

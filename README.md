@@ -162,6 +162,16 @@ GDS, writes the hand-off views, runs the sign-off command at `oxb_tile` and `oxb
 checks` and the own checks (pass `SIGNOFF_FLAGS=--record` to record the figures). A release then
 runs `signoff run signoff/oxb_tile.toml --release` and, once it has ended, the same for `oxb_top`.
 
+Synthesis and layout run on `THREADS` threads, 6 unless given; a layout repeats exactly at a fixed
+thread count. The releases were built and recorded at 8. On a clean clone of `7e3b5c1` with an
+empty build folder, `make signoff` at 6 (row 147) built both levels' DEFs equal to release 2.1's at
+8 (rows 138 and 144) and release 1.3's equal to the hashes recorded at 8; other counts were not
+tried. Release 1.3's layout (`make start`) is always built at 8 (`START_THREADS`), the count at
+which `runs/start_1.3.txt` recorded its hashes, whatever `THREADS` is. The own checks that must
+fail on a planted fault (`equiv-spares-fault`, `scan-sim-fault`, `spares-check-fault`) print the
+lines of that failure marked `expected:`, and `make own-checks` ends with a line that names every
+own check that failed.
+
 Other targets: `make bench` (both testbenches in the simulator, every test in a run of its own),
 `make bench-probe` (operand latency), `make bench-verilator`, `make bench-oc2`, `make route-proof`,
 `make model` (model checks, outside CI), `make synth-tile synth-top synth-request-table`,
