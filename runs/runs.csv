@@ -146,3 +146,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_o
 145,both,"CI: .ci/run on a clean clone of 63ef467 with an empty HOME (make test 1,284 s, exit 0), beside row 144",,,,,,,,,,,63ef467,README.md
 146,both,"make start (release 1.3 from a8294f6, now always at START_THREADS=8) then make start-check: PASS, tile b29a5d30 and top e1747bd3 as recorded; seen to fail: make start-check START_THREADS=6 (no hash recorded at START_THREADS=6, FAIL) and make start-check START_DIR naming a copy whose top DEF is cut off after 1,000 bytes (hash differs, FAIL)",,,,,,,,,,,7e3b5c1 + work,doc/checks.rst
 147,both,"make signoff (THREADS not given, so 6) on a fresh clone of 7e3b5c1 with an empty build folder, as filed: 79 min 36 s, exit 2. Release 1.3 built at 6 with DEFs equal to the hashes recorded at 8 (tile b29a5d30, top e1747bd3); both levels' DEFs equal to release 2.1's (top a6397244, tile 349b3fd5); SIGNOFF PASS at oxb_tile, SIGNOFF OPEN at oxb_top on the pending die-area row alone, checks PASS; own-checks FAIL on start-check alone (no hash recorded at THREADS=6); the other FAIL lines of the log came from the planted faults of equiv-spares-fault and scan-sim-fault, which passed",+26.7,0.0,+10.6 (fast),,0,0,9819.8 (no taps),58679,2.81,127.40,7e3b5c1,README.md
+148,both,"make signoff (THREADS not given, so 6) on a fresh clone of 11fb855 with an empty build folder (86 min 32 s, beside row 149 for its first 23 min): exit 0. Release 1.3 built at START_THREADS=8, start-check PASS (tile b29a5d30, top e1747bd3); both levels' DEFs equal to release 2.1's (top a6397244, tile 349b3fd5); SIGNOFF PASS at oxb_tile (30 passed), SIGNOFF OPEN at oxb_top (31 passed; goals open on die_area_um2 62,714 against 55,000, the pending row); checks and own-checks PASS, the planted-fault lines marked expected",+26.7,0.0,+10.6 (fast),,0,0,9819.8 (no taps),58679,2.81,127.40,11fb855,README.md
+149,both,"CI: .ci/run on a clean clone of 11fb855 with an empty HOME (make test 1,386 s, exit 0), beside row 148",,,,,,,,,,,11fb855,README.md

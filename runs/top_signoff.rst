@@ -587,3 +587,22 @@ on that row alone::
            fail die_area_um2: 62714 (at most 55000) [open: 62,714.3 um² (release 2.1's outline, 354.078 x 177.120 um) against release 3.0's 55,000 um²; ...]
    PASS  faults       18 of 18 items passed, 536 s
    SIGNOFF OPEN oxb_top (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, record
+
+Plain ``make signoff`` on a clean checkout of ``11fb855`` (row 148)
+-------------------------------------------------------------------
+
+No thread count given, so synthesis and layout ran on 6 threads and release 1.3's start on 8
+(``START_THREADS``). The DEFs of both levels and of the start came out equal to those built at 8,
+and make ended with exit 0 after 86 min 32 s::
+
+   SIGNOFF PASS oxb_tile: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   PASS  faults       18 of 18 items passed, 998 s
+   SIGNOFF OPEN oxb_top (not signed off): 31 passed; open: goals; not applicable: antenna, rebuilt
+   checks: PASS (routed build)
+   pass  oxb_top build/start_1.3/build/oxb_top/final.def e1747bd316ad3dbf0ff8b070fc5179fecaeeacd54d4ace4abb65d9e90d913700
+   start-check: PASS
+       expected: chain 0: 374 flops, 64 of 64 bits wrong, first at bit 0: FAIL
+   PASS  scan shift fault (fail as expected)
+   own-checks: PASS
+
+The top's goals stay open on the pending die-area row alone, as in row 144.

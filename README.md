@@ -61,7 +61,10 @@ test` 1,255 s).
 After release 2.1 the head changes documents, the Vt check's tile bar (28%) and the lock's top
 die-area goal only. On a fresh clone of `63ef467`, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
 built the same DEFs and ended SIGNOFF PASS at `oxb_tile` and SIGNOFF OPEN at `oxb_top` on the
-pending die-area row (row 144); CI passed beside it (row 145, `make test` 1,284 s).
+pending die-area row (row 144); CI passed beside it (row 145, `make test` 1,284 s). On a fresh
+clone of `11fb855`, plain `make signoff` (6 threads) built the same DEFs and ended with exit 0:
+SIGNOFF PASS at `oxb_tile`, SIGNOFF OPEN at `oxb_top` on the pending row, checks and own checks
+PASS (row 148); CI passed on it (row 149, `make test` 1,386 s).
 
 Each port class was first read by its clock terms. The descriptor queue's entries no longer read
 `desc_valid` in their shift select, so the valid reaches them only through their clock gates and
